@@ -36,13 +36,16 @@ $(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb flow/detail_pla
 	$(call STAGE,detail_place,3_2_detail_place)
 
 # CLOCK TREE
-cts: $(RESULTS)/4_1_cts.odb
+cts: $(RESULTS)/4_2_test_hold.odb
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_2_detail_place.odb flow/cts.tcl flow/clock_checks.tcl $(FLOW_TCL) $(SDC)
 	$(call STAGE,cts,4_1_cts)
+# Hold repair in scan test, timed with the test constraints alone
+$(RESULTS)/4_2_test_hold.odb: $(RESULTS)/4_1_cts.odb flow/test_hold.tcl $(FLOW_TCL) $(SDC)
+	$(call STAGE,test_hold,4_2_test_hold)
 
 # ROUTING
 route: $(RESULTS)/5_2_route.odb
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/fastroute.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_test_hold.odb flow/global_route.tcl flow/fastroute.tcl $(FLOW_TCL) $(SDC)
 	$(call STAGE,global_route,5_1_grt)
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(FLOW_TCL)
 	$(call STAGE,detail_route,5_2_route)

@@ -74,18 +74,18 @@ proc clock_net_loads {} {
 }
 
 # CLOCK NET FANOUT
-# No clock net may drive more than CLOCK_MAX_FANOUT inputs.
+# No clock net may drive more than MAX_FANOUT inputs.
 proc check_clock_fanout {} {
   set over {}
   set widest 0
   set clock_nets [clock_net_loads]
   dict for {name loads} $clock_nets {
     set widest [expr {max($widest, [llength $loads])}]
-    if {[llength $loads] > $::env(CLOCK_MAX_FANOUT)} {
+    if {[llength $loads] > $::env(MAX_FANOUT)} {
       lappend over "$name ([llength $loads])"
     }
   }
-  puts "Clock nets: [dict size $clock_nets], largest fanout $widest, limit $::env(CLOCK_MAX_FANOUT)"
+  puts "Clock nets: [dict size $clock_nets], largest fanout $widest, limit $::env(MAX_FANOUT)"
   if {[llength $over] > 0} {
     error "[llength $over] clock nets over the fanout limit: [join [lrange $over 0 9] {, }]"
   }

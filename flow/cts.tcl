@@ -143,7 +143,7 @@ dict for {key entry} $sram_clocks {
   }
 }
 
-set fanout_limit $::env(CLOCK_MAX_FANOUT)
+set fanout_limit $::env(MAX_FANOUT)
 set sram_index 0
 dict for {key entry} $sram_clocks {
   lassign $key inst net_name
@@ -194,14 +194,47 @@ dict for {key entry} $sram_clocks {
     which clocks $served of [llength $capture] capture registers"
 }
 
-# CLOCK FANOUT
-# The tree builder can hang more than CLOCK_MAX_FANOUT buffers on the root of a gated tree.
-# Such a net gets one more level: its loads are split by position into groups within the
-# limit, each behind a copy of the net's driver, or of its first buffer load.
-set limit $::env(CLOCK_MAX_FANOUT)
-set split_index 0
+# FANOUT SPLITS
+# A net over the fanout limit gets one more level: its loads are split by position into
+# groups within the limit, each behind a buffer of its own.
+proc split_loads {net loads master prefix} {
+  set block [ord::get_db_block]
+  set limit $::env(MAX_FANOUT)
+  set keyed [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
+  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set start 0} {$start < [llength $keyed]} {incr start $size} {
+    set group [lrange $keyed $start [expr {$start + $size - 1}]]
+    set index [incr ::split_index]
+    set buffer [odb::dbInst_create $block $master "${prefix}_split_buf_$index"]
+    set branch [odb::dbNet_create $block "${prefix}_split_net_$index"]
+    $branch setSigType [$net getSigType]
+    lassign [buffer_pins $buffer] buffer_in buffer_out
+    $buffer_in connect $net
+    $buffer_out connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $branch
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "Net [$net getName]: [llength $loads] loads split over $groups buffers"
+}
+set ::split_index 0
+
+# The tree builder can hang more than the limit of buffers on the root of a gated tree.
+# Those are split behind copies of the net's driver, or of its first buffer load.
+set limit $::env(MAX_FANOUT)
 for {set round 0} {$round < 3} {incr round} {
-  set over [dict filter [clock_net_loads] script {name loads} {expr {[llength $loads] > $limit}}]
+  set clock_nets [clock_net_loads]
+  set over [dict filter $clock_nets script {name loads} {expr {[llength $loads] > $limit}}]
   if {[dict size $over] == 0} {
     break
   }
@@ -213,32 +246,25 @@ for {set round 0} {$round < 3} {incr round} {
         set master [[$iterm getInst] getMaster]
       }
     }
-    set keyed [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
-    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-    set size [expr {([llength $loads] + $groups - 1) / $groups}]
-    for {set start 0} {$start < [llength $keyed]} {incr start $size} {
-      set group [lrange $keyed $start [expr {$start + $size - 1}]]
-      set buffer [odb::dbInst_create $block $master "clock_split_buf_$split_index"]
-      set branch [odb::dbNet_create $block "clock_split_net_$split_index"]
-      $branch setSigType CLOCK
-      lassign [buffer_pins $buffer] buffer_in buffer_out
-      $buffer_in connect $net
-      $buffer_out connect $branch
-      set sum_x 0
-      set sum_y 0
-      foreach entry $group {
-        set iterm [lindex $entry 1]
-        $iterm disconnect
-        $iterm connect $branch
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      incr split_index
+    split_loads $net $loads $master clock
+  }
+}
+
+# repair_design leaves a constant under case analysis, such as test_mode, and a driver shared
+# by many SRAM pins over the limit. Antenna diodes do not count.
+set split_master [[ord::get_db] findMaster $::env(SPLIT_BUFFER)]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
+      lappend loads $iterm
     }
-    puts "Clock net $name: [llength $loads] loads split over $groups buffers"
+  }
+  if {[llength $loads] > $limit} {
+    split_loads $net $loads $split_master signal
   }
 }
 

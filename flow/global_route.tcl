@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corner_report.tcl
-open_stage 4_1_cts
+open_stage 4_2_test_hold
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
