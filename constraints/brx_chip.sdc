@@ -44,6 +44,14 @@ set host_outputs [get_ports {hi_ready ho_data[*] ho_valid}]
 set_output_delay -clock host_clk -max 8.0 $host_outputs
 set_output_delay -clock host_clk -min 0.0 $host_outputs
 
+# SCAN INPUTS IN FUNCTION
+# The host data pads also carry the scan inputs, which reach the first flip-flop of each
+# chain on its scan data pin, whatever clock that flip-flop runs on. With scan_en held at 0
+# the cell's scan multiplexer selects D (the Liberty function of sg13g2_sdfrbpq_1), so the
+# scan data pin cannot change Q in this mode. The path keeps a bound of one host_clk period
+# from the pad's clock edge instead of a check against the chain head's clock.
+set_max_delay 20.0 -from [get_ports {hi_data[*]}] -through [get_pins */SCD] -ignore_clock_latency
+
 # HOST RESET
 # host_rst_n is asynchronous to every clock and only enters reset synchronizers. The
 # zero input delay only gives the port a reference edge, and the maximum delay below

@@ -39,6 +39,10 @@ input_ns = [5.0, 60.0]
 name = ["hi_ready", "ho_data*", "ho_valid"]
 load_ff = 5000
 
+[[timing.macro_pin]]
+name = ["u_pad_hi_ready/pad", "u_pad_ho_data_*/pad", "u_pad_ho_valid/pad"]
+reason = "the host outputs drive the specification's 5 pF board load, above the output pad's own capacitance limit (2.1 pF at slow); the pad's delay tables reach that load, so the pin is held to their range"
+
 [[timing.port]]
 name = ["b0_*", "b1_*", "hi_*", "ho_*", "core_rst_n", "host_rst_n"]
 modes = ["shift", "capture"]
@@ -87,6 +91,78 @@ sources.VSS = [
   ["TopMetal1", 743.83, 309.00],
   ["TopMetal1", 2218.33, 309.00],
 ]
+
+# CLOCK-DOMAIN CROSSINGS
+# Each entry names the registers on the launching side as the netlist spells them. The
+# schemes are described in the specification, section "Clocks, resets and modes".
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n"]
+to = ["u_core.u_core_reset_sync.*", "u_core.u_dp_reset_sync.*", "u_core.u_host_reset_sync.*", "u_core.u_link_reset_sync.*", "u_core.u_switch_reset_sync.*", "u_core.u_link_up_sync.*"]
+modes = ["func", "bist"]
+reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers in each core_clk and host_clk domain that they reach; in scan test the synchronizers pass the pin through and the pins are timed against core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_core.u_sample_capture.reset_stage"]
+modes = ["func", "bist"]
+reason = "the board releases core_rst_n 5 to 60 ns after an smp_clk edge, so that sample 0 is fixed by the pins; the pin is timed against smp_clk by its input delay and registered once on smp_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sample_fifo.write_gray", "u_core.u_sample_fifo.u_write_sync.d", "u_core.u_sample_fifo.read_gray", "u_core.u_sample_fifo.read_binary", "u_core.u_host_rx.write_gray", "u_core.u_host_rx.write_bin", "u_core.u_host_rx.read_gray", "u_core.u_host_rx.read_bin", "u_core.u_report_fifo.write_gray", "u_core.u_report_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers into two-stage synchronizers (sample FIFO smp_clk to core_clk, inbound byte FIFO host_clk to core_clk, report FIFO core_clk to host_clk, and each read pointer back); synthesis shares a pointer's top bit between its binary and Gray forms"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.quiesce_req", "u_core.u_host_tx.hold_ack"]
+reason = "level handshake of the BIST quiesce request and its acknowledge, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.port_b_on_core", "u_core.u_report_fifo.u_port_b_clock.on_clk1", "u_core.u_report_fifo.u_port_b_clock.g_switch.want0"]
+gated_by = ["u_core.u_mbist.port_b_on_core"]
+reason = "glitch-free clock switch on port B of u_rfifo: each leg's enable crosses to the other leg's clock through two stages, gated by the switch's select from the BIST controller"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_rx.g_entry*"]
+reason = "inbound byte FIFO words, written on host_clk and read on core_clk only once the synchronized write pointer shows them, so that they are held while read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_sample_fifo.entry*"]
+reason = "sample FIFO words, written on smp_clk and read on core_clk only once the synchronized write pointer shows them, so that they are held while read"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_mbist.*"]
+to = ["u_core.u_rfifo.*"]
+modes = ["func"]
+reason = "in function the BIST controller is idle and holds its port-B controls of u_rfifo at their idle values; it changes them only in a BIST run, after the quiesce handshake has stopped the host transmitter and port B has been switched to core_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_rfifo.b_rdata"]
+to = ["u_core.u_mbist.*"]
+modes = ["func"]
+reason = "port-B read data reaches the BIST comparator, which loads it only in a BIST run, with port B on core_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["ho_ready", "u_core.u_host_tx.*", "u_core.u_report_fifo.read_bin", "u_core.u_report_fifo.u_write_sync.q"]
+to = ["u_core.u_rfifo.*"]
+modes = ["bist"]
+reason = "in a BIST run port B of u_rfifo is on core_clk, and the host transmitter has acknowledged the quiesce request and holds its read controls idle until BIST ends and port B is back on host_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_rfifo.b_rdata"]
+to = ["u_core.u_host_tx.*"]
+modes = ["bist"]
+reason = "in a BIST run the quiesced host transmitter loads no report word from port B"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
