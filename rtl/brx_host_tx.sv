@@ -40,7 +40,10 @@ module brx_host_tx (
   assign last_byte = !report_start && bytes_left == 6'd1;
   assign word_done = load && (last_byte || lane == 2'd3);
   assign move      = next_ready && (!word_valid || word_done);
-  assign rd_pop    = rd_avail && !fetch1 && !fetch2 && (!next_ready || move);
+  // A word is popped only once the buffer is empty, not on the cycle that empties it. ho_ready then
+  // reaches no register behind the port-B clock switch, whose clock comes later than the port's,
+  // and a word still lasts exactly the two fetch cycles and the cycle that sets next_ready.
+  assign rd_pop    = rd_avail && !fetch1 && !fetch2 && !next_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -59,7 +59,8 @@ module brx_report_builder (
   kind_t       kind;
   logic [5:0]  length;                 // LEN byte of the report
   logic [5:0]  index;                  // byte within the report, padding included
-  logic [7:0]  sum;
+  logic [7:0]  sum;                    // bytes 1 to index - 2
+  logic [7:0]  last_byte;              // byte index - 1
   logic        lost;                   // the link went down: finish the report without writing it
   logic        burst_open;
   logic        record_requested;
@@ -171,7 +172,7 @@ module brx_report_builder (
     end else if (in_payload) begin
       out_byte = payload_byte;
     end else if (index == check_index) begin
-      out_byte = sum;
+      out_byte = sum + last_byte;
     end else begin
       out_byte = 8'h00;
     end
@@ -185,6 +186,7 @@ module brx_report_builder (
       length        <= 6'd0;
       index         <= 6'd0;
       sum           <= 8'd0;
+      last_byte     <= 8'd0;
       lost          <= 1'b0;
       reg_read_addr <= 8'd0;
     end else begin
@@ -198,9 +200,12 @@ module brx_report_builder (
         lost <= lost_now;
       end
 
+      // The check byte adds the last byte late, so that the byte multiplexer and the adder
+      // fall in different cycles.
       if (emit) begin
-        index <= index + 6'd1;
-        sum   <= index == 6'd0 ? 8'h00 : sum + out_byte;
+        index     <= index + 6'd1;
+        sum       <= index == 6'd0 ? 8'h00 : sum + last_byte;
+        last_byte <= index == 6'd0 ? 8'h00 : out_byte;
       end
 
       if (done) begin
