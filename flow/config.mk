@@ -10,6 +10,8 @@ CORE_RTL ?= $(filter-out $(PROJECT_DIR)/rtl/brx_chip.sv,$(sort $(wildcard $(PROJ
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/brx_chip.sv $(CORE_RTL)
 export SDC_FILE = $(PROJECT_DIR)/constraints/brx_chip_func.sdc
 export FLOW_SDC = $(PROJECT_DIR)/constraints/brx_chip_flow.sdc
+# Scan test, shift and capture together (scan enable free), for the hold repair stage.
+export TEST_SDC = $(PROJECT_DIR)/constraints/brx_chip_test.sdc
 
 # KIT VIEWS
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -44,7 +46,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7208.7
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # FLOORPLAN
-export CORE_SIDE = 1960
+# Frozen outline: the placed area at the 1,960 um trial core (1,799,833 um2 of cells and macros) at 52% of
+# the core less the 300 um keep-out gives sqrt(1,799,833 / 0.52 + 300^2) = 1,884.5 um.
+export CORE_SIDE = 1885
+export UTILIZATION_FROZEN = 1
 export CORE_RING_SPACE = 60
 export KEEPOUT_SIDE = 300
 export MACRO_HALO = 40
@@ -83,10 +88,13 @@ export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 # The Liberty fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export CLOCK_MAX_FANOUT = 8
+export MAX_FANOUT = 8
+export SPLIT_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.03
+# Sign-off times one corner at a time from its own extraction; 0.03 ns left no hold margin there.
+export HOLD_SLACK_MARGIN = 0.1
+export TEST_HOLD_SLACK_MARGIN = 0.1
 export HOLD_BUFFER_PERCENT = 20
 export CTS_REPAIR_PASSES = 10
 
