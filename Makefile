@@ -14,45 +14,73 @@ SDC = $(wildcard constraints/*.sdc)
 .PHONY: synth floorplan place cts route finish gds eco check-floorplan early
 .DELETE_ON_ERROR:
 
+# CONTENT STAMPS
+# A stage is redone when the content of its sources changes, not their dates, so that a
+# fresh checkout over a kept build folder starts where the sources last changed. Each
+# stamp is rewritten only when the digest of its files differs.
+STAMPS = $(WORK)/stamps/$(FLOW_VARIANT)
+define stamp
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call stamp,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pad_order.tcl flow/make_tracks.tcl $(FLOW_TCL)))
+$(eval $(call stamp,scan,flow/scan_replace.tcl $(FLOW_TCL)))
+$(eval $(call stamp,pdn,flow/pdn.tcl $(FLOW_TCL)))
+$(eval $(call stamp,global_place,flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_TCL) $(SDC)))
+$(eval $(call stamp,detail_place,flow/detail_place.tcl flow/flow_checks.tcl $(FLOW_TCL) $(SDC)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/clock_checks.tcl $(FLOW_TCL) $(SDC)))
+$(eval $(call stamp,test_hold,flow/test_hold.tcl $(FLOW_TCL) $(SDC)))
+$(eval $(call stamp,global_route,flow/global_route.tcl flow/fastroute.tcl $(FLOW_TCL) $(SDC)))
+$(eval $(call stamp,detail_route,flow/detail_route.tcl $(FLOW_TCL)))
+$(eval $(call stamp,finish,flow/finish.tcl flow/clock_checks.tcl $(FLOW_TCL) $(SDC)))
+$(eval $(call stamp,gds,flow/seal_fill.py flow/config.mk))
+$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_TCL) $(SDC)))
+
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_synth.odb: $(wildcard rtl/*.sv) flow/config.mk
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 	$(ORFS) synth
 
 # FLOORPLAN, SCAN REPLACEMENT AND GRID
 floorplan: $(RESULTS)/2_3_pdn.odb
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pad_order.tcl flow/make_tracks.tcl $(FLOW_TCL)
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
 	$(call STAGE,floorplan,2_1_floorplan)
-$(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb flow/scan_replace.tcl $(FLOW_TCL)
+$(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/scan.sum
 	$(call STAGE,scan_replace,2_2_scan)
-$(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan.odb flow/pdn.tcl $(FLOW_TCL)
+$(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan.odb $(STAMPS)/pdn.sum
 	$(call STAGE,pdn,2_3_pdn)
 
 # PLACEMENT
 place: $(RESULTS)/3_2_detail_place.odb
-$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_3_pdn.odb $(STAMPS)/global_place.sum
 	$(call STAGE,global_place,3_1_global_place)
-$(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl flow/flow_checks.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb $(STAMPS)/detail_place.sum
 	$(call STAGE,detail_place,3_2_detail_place)
 
 # CLOCK TREE
 cts: $(RESULTS)/4_2_test_hold.odb
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_2_detail_place.odb flow/cts.tcl flow/clock_checks.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_2_detail_place.odb $(STAMPS)/cts.sum
 	$(call STAGE,cts,4_1_cts)
 # Hold repair in scan test, timed with the test constraints alone
-$(RESULTS)/4_2_test_hold.odb: $(RESULTS)/4_1_cts.odb flow/test_hold.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/4_2_test_hold.odb: $(RESULTS)/4_1_cts.odb $(STAMPS)/test_hold.sum
 	$(call STAGE,test_hold,4_2_test_hold)
 
 # ROUTING
 route: $(RESULTS)/5_2_route.odb
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_test_hold.odb flow/global_route.tcl flow/fastroute.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_test_hold.odb $(STAMPS)/global_route.sum
 	$(call STAGE,global_route,5_1_grt)
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(FLOW_TCL)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/detail_route.sum
 	$(call STAGE,detail_route,5_2_route)
 
 # FILL AND HAND-OFF VIEWS
 finish: $(RESULTS)/6_final.odb
-$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb flow/finish.tcl flow/clock_checks.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/finish.sum
 	$(call STAGE,finish,6_final)
 
 # GDS
@@ -61,7 +89,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb flow/finish.tcl flow/clock_chec
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GDS_FILL_AREAS ?= ActGatP Metal TopMetal
 gds: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/seal_fill.py
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/gds.sum
 	$(ORFS) do-gds
 	set -o pipefail; $(KLAYOUT_KIT) -r flow/seal_fill.py -rd outline_file=$(RESULTS)/6_final_outline.txt \
 	  -rd fill_areas="$(GDS_FILL_AREAS)" -rd output=$@ $(RESULTS)/6_1_merged.gds \
@@ -73,7 +101,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/seal_fill.py
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/brx_chip/eco
 eco: $(ECO_RESULTS)/5_2_route.odb
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco -o $< finish gds
-$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/6_final.odb flow/eco.tcl $(FLOW_TCL) $(SDC)
+$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sum
 	rm -f $(ECO_RESULTS)/6_final.*
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
 	  ECO_SOURCE=$(CURDIR)/$<

@@ -507,8 +507,10 @@ cells and macros over the core less the keep-out. Around the core each side take
 70 um bond pad and the 180 um I/O cell, and 60 um for the core ring. The south row needs a core at least 1,870 um
 wide (300 um keep-out, 40 um halo, u_surv at 784 um, 40 um halo, u_rfifo at 703 um).
 
-The trial outline is a core of 1,960 um and a die of 2,720 um. The outline is fixed at RTL freeze from the measured
-area.
+The outline is frozen with the RTL. The placement on the 1,960 um trial core holds 1,799,833 um2 of standard cells
+and macros, which at 52% of the core less the keep-out needs a core of sqrt(1,799,833 / 0.52 + 300^2) = 1,884.5 um.
+The frozen outline is a core of 1,885 x 1,885 um and a die of 2,645 x 2,645 um, with the core box from 380 um to
+2,265 um on both axes.
 
 ========= ============ ============================================================================================
 macro     orientation  place

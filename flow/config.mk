@@ -70,6 +70,8 @@ export STRAP_WIDTH = 5
 export STRAP_PITCH = 100
 export SRAM_STRAP_WIDTH = 4
 export SRAM_STRAP_PITCH = 20
+export PAD_LINK_MAX_WIDTH = 28
+export PAD_LINK_GAP = 5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

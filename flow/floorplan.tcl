@@ -182,8 +182,11 @@ foreach first $macros {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # cut_rows ignores placement blockages, and the Metal1 rails follow the rows, so rows
-# that reach into the keep-out are shortened to start at its east edge.
+# that reach into the keep-out, or end within 1 um above it, are shortened to start east
+# of it. The cells' wells and implants reach 0.24 um past their outlines.
 lassign $keepout keepout_xmin keepout_ymin keepout_xmax keepout_ymax
+set keepout_xmax [expr {$keepout_xmax + round(1.0 * $dbu)}]
+set keepout_ymax [expr {$keepout_ymax + round(1.0 * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $keepout_ymax || [$box yMax] <= $keepout_ymin || [$box xMin] >= $keepout_xmax} {

@@ -134,6 +134,25 @@ proc clear_pieces {strap layer_name other_net axis} {
   return $rects
 }
 
+# The kit wants a slit in any Metal5 or top-metal line wider than 30 um, so a strap is
+# drawn as parallel lines of at most that width, 5 um apart.
+proc width_slices {strap axis} {
+  lassign $strap x0 y0 x1 y1
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set widest [expr {round($::env(PAD_LINK_MAX_WIDTH) * $dbu)}]
+  set gap [expr {round($::env(PAD_LINK_GAP) * $dbu)}]
+  lassign [expr {$axis eq "y" ? [list $y0 $y1] : [list $x0 $x1]}] low high
+  set count [expr {int(ceil(double($high - $low + $gap) / ($widest + $gap)))}]
+  set width [expr {(($high - $low - ($count - 1) * $gap) / $count / 10) * 10}]
+  set slices {}
+  for {set index 0} {$index < $count} {incr index} {
+    set start [expr {$low + $index * ($width + $gap)}]
+    set end [expr {$start + $width}]
+    lappend slices [expr {$axis eq "y" ? [list $x0 $start $x1 $end] : [list $start $y0 $end $y1]}]
+  }
+  return $slices
+}
+
 set link_layers [dict create \
   VDD {west TopMetal2 east TopMetal2 north TopMetal2 south TopMetal2} \
   VSS {west Metal5 east Metal5 north TopMetal1 south TopMetal1}]
@@ -173,7 +192,10 @@ foreach inst [$block getInsts] {
     set source_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   }
   set other_net [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
-  set pieces [clear_pieces $strap $layer_name $other_net [expr {$side in {west east} ? "y" : "x"}]]
+  set pieces {}
+  foreach slice [width_slices $strap [expr {$side in {west east} ? "y" : "x"}]] {
+    lappend pieces {*}[clear_pieces $slice $layer_name $other_net [expr {$side in {west east} ? "y" : "x"}]]
+  }
   if {[llength $pieces] == 0} {
     error "no room for the strap of [$inst getName]"
   }

@@ -75,21 +75,21 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [power]
 mode = "func"
-# Feed points where each core supply pad's strap meets its pad, west, north, east and south
-# in turn, as the power grid stage prints them for the current outline.
+# Feed points where each core supply pad's strap meets its pad, as the power grid stage
+# prints them for the frozen outline.
 sources.VDD = [
-  ["TopMetal2", 289.00, 724.00],
-  ["TopMetal2", 724.00, 2431.00],
-  ["TopMetal2", 2431.00, 609.00],
-  ["TopMetal2", 2431.00, 1996.00],
-  ["TopMetal2", 626.00, 289.00],
+  ["TopMetal2", 2356.00, 1958.33],
+  ["TopMetal2", 2356.00, 621.33],
+  ["TopMetal2", 289.00, 733.33],
+  ["TopMetal2", 638.33, 289.00],
+  ["TopMetal2", 733.33, 2356.00],
 ]
 sources.VSS = [
-  ["Metal5", 309.00, 609.00],
-  ["TopMetal1", 2008.33, 2411.00],
-  ["Metal5", 2411.00, 1649.00],
-  ["TopMetal1", 743.83, 309.00],
-  ["TopMetal1", 2218.33, 309.00],
+  ["Metal5", 2336.00, 1626.00],
+  ["Metal5", 309.00, 623.00],
+  ["TopMetal1", 1960.00, 2336.00],
+  ["TopMetal1", 2148.00, 309.00],
+  ["TopMetal1", 758.00, 309.00],
 ]
 
 # CLOCK-DOMAIN CROSSINGS
