@@ -65,6 +65,21 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 global_connect
 connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+
+# The reserved pads have no net in the netlist, yet each touches its bond pad. A net of the
+# layout alone joins the two, so that LVS sees one node and no port is made.
+foreach pad [$block getInsts] {
+  if {![string match u_pad_reserved_* [$pad getName]]} {
+    continue
+  }
+  set bond [$block findInst IO_BOND_[$pad getName]]
+  if {$bond eq "NULL"} {
+    error "no bond pad beside [$pad getName]"
+  }
+  set net [odb::dbNet_create $block "[string range [$pad getName] 6 end]_bond"]
+  [$pad findITerm pad] connect $net
+  [lindex [lmap iterm [$bond getITerms] {expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : $iterm}}] 0] connect $net
+}
 remove_io_rows
 
 # SRAM MACROS

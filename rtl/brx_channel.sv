@@ -307,19 +307,21 @@ module brx_channel (
   logic partial_clk;
   logic symbol_clk;
   logic static_clk;
+  logic phase_load;
   logic frequency_load;
   logic position_load;
   logic ref_load;
   logic partial_load;
   logic symbol_load;
 
+  assign phase_load     = start || phase_step;
   assign frequency_load = start || frequency_result;
   assign position_load  = start || position_result || position_step;
   assign ref_load       = active && ((in_header && (step == 4'd7)) || ((state == DATA) && (step == 4'd3)));
   assign partial_load   = results && result_load_partial;
   assign symbol_load    = (active && data_start) || (data_job && (step == 4'd3) && !reference_pending);
 
-  brx_clock_gate u_phase_gate      (.clk(clk), .enable(phase_step),      .scan_en(scan_en), .gclk(phase_clk));
+  brx_clock_gate u_phase_gate      (.clk(clk), .enable(phase_load),      .scan_en(scan_en), .gclk(phase_clk));
   brx_clock_gate u_frequency_gate  (.clk(clk), .enable(frequency_load),  .scan_en(scan_en), .gclk(frequency_clk));
   brx_clock_gate u_position_gate   (.clk(clk), .enable(position_load),   .scan_en(scan_en), .gclk(position_clk));
   brx_clock_gate u_prompt_i_gate   (.clk(clk), .enable(prompt_i_step),   .scan_en(scan_en), .gclk(prompt_i_clk));
@@ -331,8 +333,10 @@ module brx_channel (
   brx_clock_gate u_static_gate     (.clk(clk), .enable(start),           .scan_en(scan_en), .gclk(static_clk));
 
   // DATAPATH REGISTERS
+  // The carrier phase starts from zero, so that a burst's result does not depend on what the
+  // channel held before
   always_ff @(posedge phase_clk) begin
-    phase_acc <= adder_sum;
+    phase_acc <= start ? '0 : adder_sum;
   end
 
   always_ff @(posedge frequency_clk) begin

@@ -119,17 +119,12 @@ module brx_chip (
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south_0 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south_0 ();
 
-  // Reserved for the process and temperature monitor, which the core leaves unconnected. Each pad
-  // keeps a net of its own, which joins it to its bond pad.
-  (* keep *) wire reserved_west_0;
-  (* keep *) wire reserved_west_1;
-  (* keep *) wire reserved_south_0;
-  (* keep *) wire reserved_south_1;
-
-  (* keep *) sg13g2_IOPadAnalog u_pad_reserved_west_0 (.pad(reserved_west_0));
-  (* keep *) sg13g2_IOPadAnalog u_pad_reserved_west_1 (.pad(reserved_west_1));
-  (* keep *) sg13g2_IOPadAnalog u_pad_reserved_south_0 (.pad(reserved_south_0));
-  (* keep *) sg13g2_IOPadAnalog u_pad_reserved_south_1 (.pad(reserved_south_1));
+  // Reserved for the process and temperature monitor, which the core leaves unconnected. The
+  // floorplan joins each pad to its bond pad by a net of the layout alone.
+  (* keep *) sg13g2_IOPadAnalog u_pad_reserved_west_0 ();
+  (* keep *) sg13g2_IOPadAnalog u_pad_reserved_west_1 ();
+  (* keep *) sg13g2_IOPadAnalog u_pad_reserved_south_0 ();
+  (* keep *) sg13g2_IOPadAnalog u_pad_reserved_south_1 ();
 
   // CORE
   brx_core u_core (

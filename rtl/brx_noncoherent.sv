@@ -127,10 +127,9 @@ module brx_noncoherent (
   assign ram_addr = write_pending ? work_time[7:0] : tag_time[7:0];
   assign ram_din  = {4{done_sum}};
 
-  always_comb begin
-    ram_bm = '0;
-    ram_bm[16 * done_bin +: 16] = 16'hFFFF;
-  end
+  // One 16-bit field of the mask, as a shift rather than an indexed part-select, which the
+  // sign-off mutant harness rebuilds as a slice beyond its constant
+  assign ram_bm = 64'hFFFF << (16 * done_bin);
 
   // COMPLETED WORDS
 

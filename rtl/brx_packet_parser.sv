@@ -43,7 +43,7 @@ module brx_packet_parser (
   logic [4:0] remaining;
   logic [7:0] sum;
   logic [7:0] address;
-  logic [7:0] data_shift [16];          // payload after ADDR, newest byte in entry 15
+  logic [15:0][7:0] data_shift;         // payload after ADDR, newest byte in entry 15
   logic       take;
   logic       first_payload;
   logic       shift_enable;

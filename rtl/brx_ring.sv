@@ -40,10 +40,9 @@ module brx_ring (
   assign ram_addr = slot_start ? sample_number[9:2] : rd_addr;
   assign ram_din  = {4{raw, sample_number[3:0]}};
 
-  always_comb begin
-    ram_bm = '0;
-    ram_bm[16 * sample_number[1:0] +: 16] = 16'hFFFF;
-  end
+  // One 16-bit field of the mask, as a shift rather than an indexed part-select, which the
+  // sign-off mutant harness rebuilds as a slice beyond its constant
+  assign ram_bm = 64'hFFFF << (16 * sample_number[1:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
