@@ -76,6 +76,7 @@ class Scene:
         self.search_until = None
         self.agc_step = None
         self.threshold_changes = []
+        self.twin_delay = None
 
     def regular_schedule(self):
         # The defaults (two periods) hold until the start-up settings apply at sample 512
@@ -90,6 +91,8 @@ class Scene:
 # SIGNAL
 def render(scene):
     generator = np.random.default_rng(scene.seed)
+    if scene.twin_delay:
+        return render_twins(scene, generator)
     beams = []
     for beam in range(2):
         total = generator.normal(0, scene.sigma, scene.sample_count) + 1j * generator.normal(0, scene.sigma, scene.sample_count)
@@ -99,6 +102,19 @@ def render(scene):
                                               burst.amplitude, scene.sample_count)
         beams.append(model.quantize_pins(total))
     return beams
+
+
+def render_twins(scene, generator):
+    # Beam 1 sees exactly what beam 0 sees twin_delay samples later, noise included
+    delay = scene.twin_delay
+    length = scene.sample_count + delay
+    total = generator.normal(0, scene.sigma, length) + 1j * generator.normal(0, scene.sigma, length)
+    for burst in scene.bursts:
+        if burst.beam == 0:
+            total += model.burst_waveform(burst.chips(), burst.arrival, burst.doppler_hz, burst.phase_deg,
+                                          burst.amplitude, length)
+    i, q = model.quantize_pins(total)
+    return [(i[:scene.sample_count], q[:scene.sample_count]), (i[delay:], q[delay:])]
 
 
 def held_step(beams, first, last):
@@ -332,12 +348,19 @@ def early(generator, low=100, high=230):
 
 def long_burst(attempt):
     generator = np.random.default_rng(100 + attempt)
-    scene = Scene("long_burst", 3520, 6.0, 100 + attempt, payload_len=248, threshold=0xFF)
+    scene = Scene("long_burst", 4700, 6.0, 100 + attempt, payload_len=248, threshold=0xFF)
     scene.schedule = scene.regular_schedule()
+    # The same burst reaches beam 0 one integration after beam 1, noise and all, so that channel 1 tracks
+    # on beam 0 exactly what channel 0 tracked on beam 1. Beam 1's burst is first found after the integration
+    # that follows the reset, whose floor the filled delay line lowers.
+    scene.twin_delay = 512
     doppler = model.BIN_SPACING_HZ + 1000.0
-    scene.bursts.append(Burst(1, early(generator), 13.0, doppler, generator.uniform(0, 360), 248, 5, CODE_A, 1,
+    arrival = early(generator, 620, 750)
+    phase = generator.uniform(0, 360)
+    scene.bursts.append(Burst(1, arrival, 13.0, doppler, phase, 248, 5, CODE_A, 1, must_decode=True, seed=101))
+    scene.bursts.append(Burst(0, arrival + scene.twin_delay, 13.0, doppler, phase, 248, 5, CODE_A, 1,
                               must_decode=True, seed=101))
-    return scene, {}
+    return scene, {9: scene.twin_delay}
 
 
 def acquisition(attempt):

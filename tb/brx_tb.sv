@@ -64,7 +64,7 @@ module brx_tb;
   localparam real HOST_RESET_NS = 200.0;
   localparam int READY_WITHIN_CYCLES = 20;
   localparam int BIST_QUIET_CYCLES = 20;
-  localparam int MAX_SAMPLES = 4096;
+  localparam int MAX_SAMPLES = 5120;
   localparam int MAX_BURSTS = 64;
 
   // BENCH STATE
@@ -81,6 +81,7 @@ module brx_tb;
   longint release_time_ps = 0;
   bit [1:0] notice_bits = 2'b00;
   bit       reset_since_edge = 1'b0;
+  int       power_up_edges = 0;        // host edges seen in the first reset
   bit       accept_orphans = 1'b0;
   longint   host_release_cycle = -1;
   longint   core_release_cycle = -1;
@@ -132,11 +133,20 @@ module brx_tb;
   endtask
 
   // CLOCKS
+  // Held clocks stop low; each clock decides at its falling edge whether its next edge comes
+  bit clocks_held = 1'b0;
+  int core_pulses = 0;                 // core_clk edges let through while the clocks are held
+  bit core_enable = 1'b1;
+  bit smp_enable = 1'b1;
+  bit host_enable = 1'b1;
+
   initial begin : core_clock
     #1.0;
     forever begin
-      #(core_half_ns) core_clk = 1'b1;
+      #(core_half_ns) core_clk = core_enable;
       #(core_half_ns) core_clk = 1'b0;
+      core_enable = !clocks_held || core_pulses > 0;
+      if (clocks_held && core_pulses > 0) core_pulses--;
     end
   end
 
@@ -148,8 +158,9 @@ module brx_tb;
   initial begin : sample_clock
     #2.913;
     forever begin
-      #(smp_half_ns) smp_clk = 1'b1;
+      #(smp_half_ns) smp_clk = smp_enable;
       #(smp_half_ns) smp_clk = 1'b0;
+      smp_enable = !clocks_held;
     end
   end
 
@@ -162,6 +173,7 @@ module brx_tb;
   bit           case_loaded = 1'b0;
   bit           noise_input = 1'b1;
   bit           burst_matched [0:MAX_BURSTS-1];
+  logic [7:0]   burst_payloads [int][$];    // BURST payload by burst number
 
   task automatic load_case(input string name);
     string folder;
@@ -315,14 +327,17 @@ module brx_tb;
   initial begin : host_clock_and_link
     #3.333;
     forever begin
-      host_edge();
-      host_clk = 1'b1;
+      if (host_enable) begin
+        host_edge();
+        host_clk = 1'b1;
+      end
       // Host inputs change 4 ns after the edge (hold 2 ns, setup to 9 ns)
       #4.0;
-      host_drive();
+      if (host_enable) host_drive();
       #6.0;
       host_clk = 1'b0;
       #10.0;
+      host_enable = !clocks_held;
     end
   end
 
@@ -335,8 +350,11 @@ module brx_tb;
     moved_in = hi_valid && hi_ready;
     moved_out = ho_valid && ho_ready;
 
-    if (in_reset && hi_ready) fail("hi_ready high while a domain is in reset");
-    if (in_reset && ho_valid) fail("ho_valid high while a domain is in reset");
+    // From a random power-up state the reset acts on the flip-flops at the first clock edge
+    // in reset, so the pins are judged only from the third host edge on.
+    if (power_up_edges < 3) power_up_edges++;
+    if (in_reset && hi_ready && power_up_edges >= 3) fail("hi_ready high while a domain is in reset");
+    if (in_reset && ho_valid && power_up_edges >= 3) fail("ho_valid high while a domain is in reset");
     if ($isunknown({hi_ready, ho_valid}) && core_rst_n && host_rst_n) fail("hi_ready or ho_valid unknown");
     if (previous_ho_valid && !previous_ho_moved && !reset_since_edge && !in_reset) begin
       if (!ho_valid) fail("ho_valid fell before its byte moved");
@@ -693,7 +711,6 @@ module brx_tb;
     int          error;
     string       text;
     burst_reports++;
-    burst_start_cycle = report_start_cycle;
     if (payload.size() < 10) begin
       fail($sformatf("BURST report with LEN %0d", payload.size()));
       return;
@@ -730,6 +747,8 @@ module brx_tb;
       return;
     end
     burst_matched[found] = 1'b1;
+    if (found == 0) burst_start_cycle = report_start_cycle;
+    burst_payloads[found] = payload;
     if (!record_flag(found, 0)) fail($sformatf("%s: burst %0d must not be reported here", text, found));
     if (flags[2] != record_flag(found, 3)) fail($sformatf("%s: code bank %0d, expected %0d", text, flags[2], record_flag(found, 3)));
     if (bits != record_byte(found, 1) - 8'd16) fail($sformatf("%s: BITS %0d, expected %0d", text, bits, record_byte(found, 1) - 16));
@@ -909,13 +928,40 @@ module brx_tb;
     $display("workload ends at core cycle %0d", core_cycle);
   endtask
 
-  // One 248-bit burst into an idle decoder gives the decode latency
+  // One 248-bit burst into an idle decoder gives the decode latency. Its twin on beam 0, one integration
+  // later, is tracked by the next channel and must give the same report, bar CHANNEL, the beam and the
+  // arrival time moved by the delay. The two channels start at turns a few samples apart, so their loops
+  // may end a little apart: 2/16 sample and 2 DOPPLER units are allowed, twice what the design showed here.
   task automatic test_long_burst();
-    logic [7:0] value;
-    watchdog_cycles = 68000;
+    logic [7:0]  value;
+    logic [7:0]  first [$];
+    logic [7:0]  second [$];
+    int          shift;
+    int          drift;
+    watchdog_cycles = 84000;
     scene_power_up("long_burst");
     watch_sample = record_word(0, 12);
-    wait_reports(66000);
+    wait_reports(82000);
+    if (burst_matched[0] && burst_matched[1]) begin
+      first = burst_payloads[0];
+      second = burst_payloads[1];
+      shift = {second[2], second[3], second[4], second[5]} - {first[2], first[3], first[4], first[5]};
+      if (second[1] != first[1] + 8'd1) fail($sformatf("twin burst on channel %0d after channel %0d", second[1], first[1]));
+      if (shift > 16 * info[9] + 2 || shift < 16 * info[9] - 2) begin
+        fail($sformatf("twin burst arrival moved by %0d/16, delay %0d samples", shift, info[9]));
+      end
+      drift = $signed(16'({second[6], second[7]} - {first[6], first[7]}));
+      if (drift > 2 || drift < -2) fail($sformatf("twin burst DOPPLER %0d units from the first", drift));
+      first[0][1] = 1'b0;
+      second[0][1] = 1'b0;
+      for (int index = 2; index < 8; index++) begin
+        first[index] = 8'h00;
+        second[index] = 8'h00;
+      end
+      first[1] = 8'h00;
+      second[1] = 8'h00;
+      if (first != second) fail("twin burst report differs from the first beyond channel, beam and arrival");
+    end
     if (burst_matched[0] && watch_cycle >= 0) begin
       $display("FIGURE decode_cycles %0d", burst_start_cycle - watch_cycle);
       if (burst_start_cycle - watch_cycle > 4096) fail("decode took more than 4,096 cycles");
@@ -1293,6 +1339,38 @@ module brx_tb;
       expect_reg(8'h20, 8'hB5, $sformatf("core reset %0d core cycles after a report byte", step));
       quiet_search();
     end
+
+    scan_test_reset();
+  endtask
+
+  // Core reset in scan test with every clock stopped. The pin resets every flip-flop at once, sample
+  // domain and synchronizers included, so the two core_clk edges in test mode that follow are samples 0
+  // and 1, and the first smp_clk edge back in function is sample 2. The count is stopped at sample 16k + 6,
+  // so that stale pointers and counts would show.
+  task automatic scan_test_reset();
+    wait_sample(16 * (sample_now / 16 + 1) + 6);
+    #40.0;
+    clocks_held = 1'b1;
+    #(4.0 * smp_half_ns);
+    test_mode = 1'b1;
+    #20.0;
+    assert_core_reset();
+    #100.0;
+    core_rst_n = 1'b1;
+    #20.0;
+    core_pulses = 2;
+    wait (core_pulses == 0);
+    #(3.0 * core_half_ns + 5.0);
+    test_mode = 1'b0;
+    #20.0;
+    feed_index = 2;
+    feeding = 1'b1;
+    clocks_held = 1'b0;
+    @(posedge host_clk);
+    core_release_cycle = host_cycle;
+    expect_reg(8'h20, 8'hB5, "first access after a core reset in scan test");
+    check_sample_number("after a core reset in scan test");
+    check_reset_values("after a core reset in scan test");
   endtask
 
   // Each host reset alone, with the core receiving throughout; a burst that ends in reset is lost
