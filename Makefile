@@ -64,16 +64,19 @@ $(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb $(STAMPS)/detai
 	$(call STAGE,detail_place,3_2_detail_place)
 
 # CLOCK TREE
-cts: $(RESULTS)/4_2_test_hold.odb
+cts: $(RESULTS)/4_3_bist_hold.odb
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_2_detail_place.odb $(STAMPS)/cts.sum
 	$(call STAGE,cts,4_1_cts)
-# Hold repair in scan test, timed with the test constraints alone
+# Hold repair in scan test, timed with the scan-test constraints alone
 $(RESULTS)/4_2_test_hold.odb: $(RESULTS)/4_1_cts.odb $(STAMPS)/test_hold.sum
-	$(call STAGE,test_hold,4_2_test_hold)
+	$(call STAGE,test_hold,4_2_test_hold) HOLD_FROM=4_1_cts HOLD_TO=4_2_test_hold HOLD_SDC=$(CURDIR)/constraints/brx_chip_test.sdc
+# Hold repair in BIST, with port B of u_rfifo on core_clk
+$(RESULTS)/4_3_bist_hold.odb: $(RESULTS)/4_2_test_hold.odb $(STAMPS)/test_hold.sum
+	$(call STAGE,test_hold,4_3_bist_hold) HOLD_FROM=4_2_test_hold HOLD_TO=4_3_bist_hold HOLD_SDC=$(CURDIR)/constraints/brx_chip_bist.sdc
 
 # ROUTING
 route: $(RESULTS)/5_2_route.odb
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_test_hold.odb $(STAMPS)/global_route.sum
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_3_bist_hold.odb $(STAMPS)/global_route.sum
 	$(call STAGE,global_route,5_1_grt)
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/detail_route.sum
 	$(call STAGE,detail_route,5_2_route)
@@ -87,7 +90,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/finish.sum
 # The flow's KLayout set-up streams the DEF with the cells' and macros' layouts. The kit's
 # seal ring and fill then go into the top cell, clear of the keep-out.
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-GDS_FILL_AREAS ?= ActGatP Metal TopMetal
+GDS_FILL_AREAS ?= Metal TopMetal
 gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/gds.sum
 	$(ORFS) do-gds
@@ -99,12 +102,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/gds.sum
 # The ECO patches the routed database of the base variant into the eco variant, which is
 # then finished and streamed like the base.
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/brx_chip/eco
+# Sign-off's extraction of the base, one SPEF a corner, from a run of its parasitics check
+ECO_SPEF_DIR ?= $(CURDIR)/build/signoff_base/parasitics
 eco: $(ECO_RESULTS)/5_2_route.odb
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco -o $< finish gds
 $(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sum
 	rm -f $(ECO_RESULTS)/6_final.*
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
-	  ECO_SOURCE=$(CURDIR)/$<
+	  ECO_SOURCE=$(CURDIR)/$< ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
 # CHECKS
 check-floorplan: $(RESULTS)/3_2_detail_place.odb
@@ -159,27 +164,38 @@ picture: $(RESULTS)/$(PICTURE_STAGE).odb
 	  PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=$(CURDIR)/$(PICTURE_FILE)
 
 # OWN SIGN-OFF CHECKS
-# Activity of the bench's workload and mbist runs on the final netlist (VCD or SAIF). Left
-# empty, the IR check falls back to its stated vectorless toggle rate and says so.
+# The IR check takes the toggle counts of the bench's workload and mbist runs on the RTL,
+# renamed to the final netlist's drivers (SAIF). The timer propagates them to the other nets.
+# Set empty, the check falls back to its stated vectorless toggle rate and says so.
 FINAL = $(RESULTS)/6_final
-WORKLOAD_ACTIVITY ?=
-BIST_ACTIVITY ?=
+ACTIVITY = build/own/activity
+WORKLOAD_ACTIVITY ?= $(ACTIVITY)/workload.saif
+BIST_ACTIVITY ?= $(ACTIVITY)/mbist.saif
 ACTIVITY_SCOPE ?= brx_tb/dut
 OWN_OPENROAD = openroad -exit -no_splash -threads 4
 SLEW_MODES = func shift capture bist
 SLEW_CORNERS = slow typ fast
 
-.PHONY: own-checks ir-sustained ir-bist clock-slew four-state scan-shift
+.PHONY: own-checks activity ir-sustained ir-bist clock-slew four-state scan-shift
 
 own-checks: ir-sustained ir-bist clock-slew four-state scan-shift
 
-ir-sustained: $(FINAL).odb
+ir-sustained: $(FINAL).odb $(WORKLOAD_ACTIVITY)
 	IR_WORKLOAD=sustained IR_ODB=$(FINAL).odb IR_SPEF=$(wildcard $(FINAL).spef) \
 	  IR_ACTIVITY=$(WORKLOAD_ACTIVITY) IR_SCOPE=$(ACTIVITY_SCOPE) $(OWN_OPENROAD) scripts/ir_em.tcl
 
-ir-bist: $(FINAL).odb
+ir-bist: $(FINAL).odb $(BIST_ACTIVITY)
 	IR_WORKLOAD=bist IR_ODB=$(FINAL).odb IR_SPEF=$(wildcard $(FINAL).spef) \
 	  IR_ACTIVITY=$(BIST_ACTIVITY) IR_SCOPE=$(ACTIVITY_SCOPE) $(OWN_OPENROAD) scripts/ir_em.tcl
+
+# Bench runs for the IR check
+activity: $(WORKLOAD_ACTIVITY) $(BIST_ACTIVITY)
+$(ACTIVITY)/obj/activity_sim: scripts/activity.sh scripts/activity.vlt scripts/activity_top.sv tb/brx_tb.sv \
+  tb/sg13g2_models.sv $(wildcard rtl/*.sv)
+	scripts/activity.sh build $(ACTIVITY)/obj
+	touch $@
+$(ACTIVITY)/%.saif: $(ACTIVITY)/obj/activity_sim $(FINAL).v scripts/saif_flatten.py $(wildcard tests/cases/*/*/*.hex)
+	scripts/activity.sh run $* $(FINAL).v $@
 
 # One corner is loaded in each session.
 clock-slew: $(FINAL).odb

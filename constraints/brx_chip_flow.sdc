@@ -23,3 +23,4 @@ set_false_path -hold -from [get_ports scan_en]
 # The host data pads carry the scan inputs only in shift, which sign-off times in its own
 # mode at 20 MHz. Here they would time each chain head against host_clk.
 set_false_path -from [get_ports {hi_data[*]}] -through [get_pins */SCD]
+

@@ -41,13 +41,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # EDITS
-# A patch of its own (ECO_EDITS) goes first, then setup and hold repair on the extracted
-# parasitics. Setup is repaired by sizing and pin swaps alone, because rebuffering a routed
+# A patch of its own (ECO_EDITS) goes first, then slew and capacitance, setup and hold repair
+# on the extracted parasitics. Setup is repaired by sizing and pin swaps alone, because rebuffering a routed
 # net needs a complete global route of it, which the routed database no longer holds
 # (RSZ-0074).
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 }
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(GRT_REPAIR_PASSES) \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corner_report.tcl
-open_stage 4_2_test_hold
+open_stage 4_3_bist_hold
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
@@ -20,7 +20,7 @@ report_corners "at global route"
 # INCREMENTAL REPAIR
 # Slew and capacitance from the routed wires first, then setup and hold. Each repair is
 # legalized and its nets rerouted before the next.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_design.rpt
@@ -28,6 +28,61 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_co
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -max_passes $::env(GRT_REPAIR_PASSES)
+
+# REBUFFER CHAINS
+# Setup repair can string dozens of single-load rebuffer cells on a side path and then fail
+# on it: the first routed base on the frozen outline had a run of 30 (3.4 ns) into a
+# channel's position register, -0.49 ns after extraction. Runs of four or more are taken
+# out and the paths are repaired again by sizing alone.
+set chain_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  if {[string match rebuffer* [$inst getName]] && $cell ni {"" NULL} && [$cell is_buffer]} {
+    dict set chain_cells [$inst getName] 1
+  }
+}
+set next_cell [dict create]
+set has_previous [dict create]
+dict for {name flag} $chain_cells {
+  set loads {}
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach sink [[$iterm getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+          lappend loads [[$sink getInst] getName]
+        }
+      }
+    }
+  }
+  if {[llength $loads] == 1 && [dict exists $chain_cells [lindex $loads 0]]} {
+    dict set next_cell $name [lindex $loads 0]
+    dict set has_previous [lindex $loads 0] 1
+  }
+}
+set chained {}
+dict for {name flag} $chain_cells {
+  if {[dict exists $has_previous $name]} {
+    continue
+  }
+  set run [list $name]
+  while {[dict exists $next_cell [lindex $run end]]} {
+    lappend run [dict get $next_cell [lindex $run end]]
+  }
+  if {[llength $run] >= 4} {
+    lappend chained {*}$run
+  }
+}
+puts "Rebuffer cells in runs of four or more: [llength $chained]"
+if {[llength $chained] > 0} {
+  global_route -start_incremental
+  remove_buffers {*}[get_cells $chained]
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_chains.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -max_passes $::env(GRT_REPAIR_PASSES) -skip_buffering
+}
+report_corners "after the rebuffer chains"
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
 detailed_placement

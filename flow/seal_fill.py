@@ -29,26 +29,55 @@ seal = layout.add_pcell_variant(library, declaration.id(), {"w": f"{height}u", "
 top.insert(pya.CellInstArray(seal, pya.Trans(pya.Vector(round(die_x0 / dbu), round(die_y0 / dbu)))))
 print(f"Seal ring {width + 2 * edge:.1f} x {height + 2 * edge:.1f} um")
 
-# FILL
-# The kit's fill scripts keep clear of every nofill layer. A marker on each of them covers
-# the keep-out while they run and is taken out again, so that the keep-out stays empty.
-# Activ and GatPoly fill also keep off every cell, pad and macro, since no device layer may
-# be drawn over a cell.
+# ACTIV AND GATPOLY FILL
+# The kit's Activ and GatPoly script flattens every cell of the die and had not finished
+# after 7 minutes and 21 GB here. The same kind of tile goes in by fill_region instead:
+# an Activ filler square of 3.4 um on a 5 um pitch (space 1.6 um) with a GatPoly filler
+# strip of 4.2 x 1.4 um across it (end caps 0.4 um, space 0.8 um). Tiles go only inside
+# the seal ring and outside every cell, pad and macro, which carry their own devices, at
+# least 1.5 um from any of them and from the keep-out. This goes ahead of the metal fill,
+# whose tiles are cells of the top as well.
+def microns(value):
+    return round(value / dbu)
+
+
+die_box = pya.Box(microns(die_x0), microns(die_y0), microns(die_x1), microns(die_y1))
+seal_shapes = pya.Region()
+for layer in layout.layer_indexes():
+    seal_shapes.insert(layout.cell(seal).begin_shapes_rec(layer))
+seal_shapes.transform(pya.Trans(pya.Vector(microns(die_x0), microns(die_y0))))
+frame = pya.Region(die_box) - pya.Region(die_box.enlarged(-1, -1))
+seal_inner = (pya.Region(die_box) - seal_shapes.merged().sized(microns(2.0))).not_interacting(frame)
 cells = pya.Region()
 for instance in top.each_inst():
     if instance.cell_index != seal:
         cells.insert(instance.bbox())
 cells.merge()
-device_layers = [(1, 23), (5, 23)]
+blocked = cells.sized(microns(1.5)) + pya.Region(keepout).sized(microns(1.5))
+room = seal_inner - blocked
+
+tile = layout.create_cell("brx_fill_activ")
+tile.shapes(layout.layer(1, 22)).insert(pya.Box(microns(0.8), microns(0.8), microns(4.2), microns(4.2)))
+tile.shapes(layout.layer(5, 22)).insert(pya.Box(microns(0.4), microns(1.8), microns(4.6), microns(3.2)))
+footprint = pya.Box(0, 0, microns(5.0), microns(5.0))
+before = len(list(top.each_inst()))
+top.fill_region(room, tile.cell_index(), footprint, pya.Point(0, 0))
+placed = len(list(top.each_inst())) - before
+if placed == 0:
+    raise RuntimeError("no Activ fill tile fits inside the seal ring")
+print(f"Activ and GatPoly fill: {placed} tiles")
+
+# METAL FILL
+# The kit's Metal and TopMetal fill scripts keep clear of every nofill layer. A marker on
+# each of them covers the keep-out while they run and is taken out again, so that the
+# keep-out stays empty.
 metal_layers = [(8, 23), (10, 23), (30, 23), (50, 23), (67, 23), (126, 23), (134, 23)]
 markers = []
-for number, datatype in device_layers + metal_layers:
+for number, datatype in metal_layers:
     shapes = top.shapes(layout.layer(number, datatype))
     if not shapes.is_empty():
         raise RuntimeError(f"top cell already has shapes on {number}/{datatype}")
     shapes.insert(keepout)
-    if (number, datatype) in device_layers:
-        shapes.insert(cells)
     markers.append(shapes)
 
 macros = pathlib.Path(os.environ["PDK_ROOT"]) / os.environ["PDK"] / "libs.tech/klayout/tech/macros"

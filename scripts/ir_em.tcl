@@ -98,7 +98,8 @@ if {$activity_file eq ""} {
   if {![regexp -line {^(?:vcd|saif)\s+(\d+)} $annotation -> annotated] || $annotated == 0} {
     give_up "$activity_file annotates no pin under scope $activity_scope"
   }
-  set power_source "activity of $activity_file (scope $activity_scope)"
+
+  set power_source "$activity_file (scope $activity_scope), $annotated pins annotated, every other pin\n              propagated by the timer from them and from the SDC clocks"
 }
 
 # TECHNOLOGY LEF

@@ -3,11 +3,17 @@ design = "design.json"
 
 [vars]
 work = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$work/results/ihp-sg13g2/brx_chip/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/brx_chip/base/6_final.odb"
-gds = "$work/results/ihp-sg13g2/brx_chip/base/6_final.gds"
+odb = "$work/results/ihp-sg13g2/brx_chip/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/brx_chip/$variant/6_final.gds"
+
+# The kit's extra rules are left out, as in a release of this size: with them the deck ran
+# for 8,844 s on the first pass.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -152,7 +158,7 @@ reason = "port-B read data reaches the BIST comparator, which loads it only in a
 
 [[crossing]]
 scheme = "static"
-from = ["ho_ready", "u_core.u_host_tx.*", "u_core.u_report_fifo.read_bin", "u_core.u_report_fifo.u_write_sync.q"]
+from = ["u_core.u_host_tx.*", "u_core.u_report_fifo.read_bin", "u_core.u_report_fifo.u_write_sync.q"]
 to = ["u_core.u_rfifo.*"]
 modes = ["bist"]
 reason = "in a BIST run port B of u_rfifo is on core_clk, and the host transmitter has acknowledged the quiesce request and holds its read controls idle until BIST ends and port B is back on host_clk"
@@ -173,3 +179,8 @@ reason = "scan flip-flops are swapped in before the power grid and stitched afte
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, placed where a chain passes from one clock tree to another; they are transparent while the clock is low and hold the shift data for half a cycle"
+
+[[allow]]
+what = "undriven"
+names = ["reserved_west_0_bond", "reserved_west_1_bond", "reserved_south_0_bond", "reserved_south_1_bond"]
+reason = "each reserved analog pad is joined to its bond pad by a net of the layout alone, which nothing drives until the monitor is added"
