@@ -90,7 +90,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/finish.sum
 # The flow's KLayout set-up streams the DEF with the cells' and macros' layouts. The kit's
 # seal ring and fill then go into the top cell, clear of the keep-out.
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-GDS_FILL_AREAS ?= Metal TopMetal
+GDS_FILL_AREAS ?= TopMetal
 gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/gds.sum
 	$(ORFS) do-gds
@@ -103,10 +103,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/gds.sum
 # then finished and streamed like the base.
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/brx_chip/eco
 # Sign-off's extraction of the base, one SPEF a corner, from a run of its parasitics check
-ECO_SPEF_DIR ?= $(CURDIR)/build/signoff_base/parasitics
+SIGNOFF_BASE = build/signoff_base
+ECO_SPEF_DIR ?= $(CURDIR)/$(SIGNOFF_BASE)/parasitics
+$(SIGNOFF_BASE)/parasitics/slow_1p08V_125C.spef: $(RESULTS)/6_final.odb
+	signoff run signoff/brx_chip.toml -D work=$(WORK) -D variant=base --only parasitics --out $(SIGNOFF_BASE)
 eco: $(ECO_RESULTS)/5_2_route.odb
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco -o $< finish gds
-$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sum
+$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sum $(SIGNOFF_BASE)/parasitics/slow_1p08V_125C.spef
 	rm -f $(ECO_RESULTS)/6_final.*
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
 	  ECO_SOURCE=$(CURDIR)/$< ECO_SPEF_DIR=$(ECO_SPEF_DIR)
@@ -142,9 +145,9 @@ ci: model-test
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command in every mode, then the project's own checks. Both are run even if
 # the first fails, and the target fails if either does.
-signoff: $(RESULTS)/6_final.gds
+signoff: eco
 	status=0; \
-	signoff run signoff/brx_chip.toml -D work=$(WORK) --out build/signoff_full || status=1; \
+	signoff run signoff/brx_chip.toml -D work=$(WORK) -D variant=eco --out build/signoff_full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -167,7 +170,7 @@ picture: $(RESULTS)/$(PICTURE_STAGE).odb
 # The IR check takes the toggle counts of the bench's workload and mbist runs on the RTL,
 # renamed to the final netlist's drivers (SAIF). The timer propagates them to the other nets.
 # Set empty, the check falls back to its stated vectorless toggle rate and says so.
-FINAL = $(RESULTS)/6_final
+FINAL = $(ECO_RESULTS)/6_final
 ACTIVITY = build/own/activity
 WORKLOAD_ACTIVITY ?= $(ACTIVITY)/workload.saif
 BIST_ACTIVITY ?= $(ACTIVITY)/mbist.saif
@@ -213,5 +216,9 @@ scan-shift: $(FINAL).v $(RESULTS)/scan_chains.tsv
 # Files that the finishing and placement stages write beside their databases
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
 	@test -f $@
+ifneq ($(FLOW_VARIANT),eco)
+$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb
+	@test -f $@
+endif
 $(RESULTS)/scan_chains.tsv: $(RESULTS)/3_2_detail_place.odb
 	@test -f $@

@@ -540,12 +540,14 @@ Power grid
 
 - A core ring of VDD (outer) and VSS (inner), 20 um wide at 4 um spacing and 6 um from the core, on TopMetal1 on
   the west and east sides and TopMetal2 on the north and south.
-- Straps of TopMetal1 (vertical) and TopMetal2 (horizontal), 5 um wide at a 100 um pitch, stopping at the keep-out.
+- Straps of TopMetal1 (vertical) and TopMetal2 (horizontal), 5 um wide at an 80 um pitch, stopping at the keep-out.
+  At 100 um the Metal1 rails carried 78% of their DC limit between straps in the sustained run.
 - Metal1 rails on every row, joined to TopMetal1 by via stacks.
 - Metal5 straps only over the SRAMs, 4 um wide at a 20 um pitch, crossing their Metal4 supply pins (VDD!,
   VDDARRAY!, VSS!) and joined to TopMetal1.
-- One wide strap from each of the ten core supply pads to its ring. VDD links run on TopMetal2, VSS links on
-  Metal5 (west and east) or TopMetal1 (north and south). They are drawn after the ring, because the grid generator
+- One strap from each of the ten core supply pads to its ring, drawn as parallel lines of at most 28 um, 5 um
+  apart, since the kit wants a slit in any Metal5 or top-metal line over 30 um wide. VDD links run on TopMetal2,
+  VSS links on Metal5 (west and east) or TopMetal1 (north and south). They are drawn after the ring, because the grid generator
   cuts its ring around shapes that already exist, and a second pass adds their vias.
 
 The limit is 24 mV per rail at 1.25 times the sustained run's power, fed from the real pad positions. The sign-off
@@ -581,3 +583,13 @@ and host outputs 0 to 8 ns about host_clk at the pin. The board is taken as a 5 
 0.5 ns transition on each input. Each clock crossing is bounded to one core_clk period with set_max_delay
 -ignore_clock_latency and has a hold false path. core_rst_n is bounded to 60 ns plus one core_clk period into the
 core_clk and host_clk reset synchronizers, and host_rst_n to one core_clk period.
+
+RTL freeze
+----------
+
+We froze the RTL and the outline together, at the commit that clears the carrier phase when a channel starts
+(NUM_CHANNELS = 10, core 1,885 x 1,885 um, die 2,645 x 2,645 um). The changes before it came from the two full
+passes: the report check byte and the host read pop for timing, the packed parser shift register for the RTL
+comparison, and the carrier phase for results that no longer depend on a channel's earlier contents. Any later
+RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
+

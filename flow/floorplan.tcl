@@ -67,7 +67,8 @@ connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 
 # The reserved pads have no net in the netlist, yet each touches its bond pad. A net of the
-# layout alone joins the two, so that LVS sees one node and no port is made.
+# layout alone joins the two, so that LVS sees one node and no port is made. Like the
+# signal pads' outer nets it is special, so the routers leave it to the abutment.
 foreach pad [$block getInsts] {
   if {![string match u_pad_reserved_* [$pad getName]]} {
     continue
@@ -77,6 +78,7 @@ foreach pad [$block getInsts] {
     error "no bond pad beside [$pad getName]"
   }
   set net [odb::dbNet_create $block "[string range [$pad getName] 6 end]_bond"]
+  $net setSpecial
   [$pad findITerm pad] connect $net
   [lindex [lmap iterm [$bond getITerms] {expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : $iterm}}] 0] connect $net
 }
