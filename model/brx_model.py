@@ -316,6 +316,15 @@ def parse_reports(stream):
     return reports
 
 
+def peak_byte(value):
+    """PEAK byte of a non-coherent sum: the smallest exponent that brings the sum below 16."""
+    value = int(value)
+    exponent = 0
+    while value >> exponent >= 16:
+        exponent += 1
+    return (exponent << 4) | (value >> exponent)
+
+
 def peak_value(peak):
     """Lower bound of the non-coherent sum that a PEAK byte stands for."""
     exponent = peak >> 4
@@ -424,6 +433,45 @@ def refine_bin(left, centre, right):
     """Doppler fraction of the refiner in bins, from the powers of the neighbouring bins."""
     denominator = 2.0 * (centre - min(left, right))
     return 0.0 if denominator <= 0 else (right - left) / denominator
+
+
+def bin_fraction(centre, upper, lower):
+    """Doppler fraction of the refiner in 1/16 bin, from the integer sums of bins b, b + 1 and b - 1."""
+    centre, upper, lower = int(centre), int(upper), int(lower)
+    divisor = centre - min(upper, lower)
+    quotient = 0 if divisor == 0 else (8 * abs(upper - lower)) // divisor
+    return -min(quotient, 8) if lower > upper else min(quotient, 7)
+
+
+def code_fraction(pins, peak_sample, bin_index, code=DEFAULT_CODE):
+    """Code-phase fraction of the refiner in 1/16 sample, from early and late correlations of the raw samples.
+
+    Sample n - 256 + 2j meets chip j (early) and chip j - 1 (late), each turned by (-j)^(m b) for the segment m
+    of its chip; chips outside 0 to 127 add nothing.
+    """
+    chips = code_chips(code)
+    early = 0j
+    late = 0j
+    for j in range(129):
+        sample = peak_sample - 256 + 2 * j
+        value = complex(int(pins[0][sample]), int(pins[1][sample]))
+        for chip, is_early in ((j, True), (j - 1, False)):
+            if 0 <= chip < CHIPS_PER_PERIOD:
+                term = value * chips[chip] * (-1j) ** ((chip // 32) * bin_index)
+                if is_early:
+                    early += term
+                else:
+                    late += term
+    early_size = int(abs(early.real) + abs(early.imag))
+    late_size = int(abs(late.real) + abs(late.imag))
+    total = early_size + late_size
+    quotient = 0 if total == 0 else (8 * abs(late_size - early_size)) // total
+    return -min(quotient, 8) if early_size > late_size else min(quotient, 7)
+
+
+def refined_frequency(bin_index, fraction):
+    """Carrier frequency word that a channel starts with, 4,096 LSBs per bin."""
+    return 4096 * [0, 1, 2, -1][bin_index] + 256 * fraction
 
 
 def bin_powers(doppler_hz):

@@ -21,7 +21,12 @@ DOPPLER_TOLERANCE = 80
 DETECTION_MARGIN = 1.3
 FALSE_MARGIN = 1.15
 REVERSAL_MARGIN = 0.3
+EXACT_MARGIN = 1.05
 ALLOCATION_SAMPLES = 40
+
+# The frequency loop at its smallest gain (shift 15) moves the carrier by at most one LSB a segment, so
+# a report's DOPPLER stays within a few units of the refined bin that the channel started from
+HELD_LOOP = 0xF4
 
 SETTINGS_SAMPLE = 512
 RECORD_BYTES = 64
@@ -77,6 +82,7 @@ class Scene:
         self.agc_step = None
         self.threshold_changes = []
         self.twin_delay = None
+        self.loop = None
 
     def regular_schedule(self):
         # The defaults (two periods) hold until the start-up settings apply at sample 512
@@ -162,7 +168,7 @@ def scene_detections(scene, levels, factor):
         if floor and searching:
             last_period = start + 256 * (length - 1)
             for phase, bin_index, value in model.detect(sums, floor, threshold_at(scene, start) * factor):
-                detections.append((last_period + phase, bin_index, value / floor))
+                detections.append((last_period + phase, bin_index, value / floor, sums[phase]))
         floor = sums.mean()
     return detections
 
@@ -188,8 +194,35 @@ def belongs(burst, sample, beam):
 
 def first_detection(scene, burst, detections):
     deadline = burst.arrival + 256 * (burst.header_len - 2) + 256
-    found = [sample for sample, _, _ in detections if belongs(burst, sample, burst.beam) and sample <= deadline]
+    found = [sample for sample, _, _, _ in detections if belongs(burst, sample, burst.beam) and sample <= deadline]
     return min(found) if found else None
+
+
+def refined_detection(scene, burst, pins):
+    """PEAK, DOPPLER and arrival time from the detection that takes the burst's channel, with the frequency loop held.
+
+    None when a threshold a little either side of the scene's would give another first detection, since the
+    design's floor is an integer mean and the model's is not.
+    """
+    levels = requantized(scene, pins)
+    choices = []
+    for factor in (1.0 / EXACT_MARGIN, EXACT_MARGIN):
+        mine = [entry for entry in scene_detections(scene, levels, factor) if belongs(burst, entry[0], burst.beam)]
+        if not mine:
+            return None
+        choices.append(min(mine, key=lambda entry: (entry[0], entry[1]))[:2])
+        if factor == EXACT_MARGIN:
+            sample, bin_index, _, sums = min(mine, key=lambda entry: (entry[0], entry[1]))
+    if choices[0] != choices[1]:
+        return None
+    fraction = model.bin_fraction(sums[bin_index], sums[(bin_index + 1) % 4], sums[(bin_index - 1) % 4])
+    doppler = (model.refined_frequency(bin_index, fraction) >> 4) & 0xFFFF
+
+    # The peak's period starts half a sample before n - 255 + pfrac / 16, and lies whole periods after the arrival
+    code_fraction = model.code_fraction(pins, sample, bin_index, code_at(scene, sample))
+    periods = int(round((sample - 255 - burst.arrival) / 256))
+    arrival = (16 * (sample - 255 - 256 * periods) - 8 + code_fraction) & 0xFFFFFFFF
+    return model.peak_byte(sums[bin_index]), doppler, arrival
 
 
 def reversal_products(scene, burst, levels, start_after):
@@ -221,7 +254,7 @@ def verify_search(scene, beams):
     problems = []
     for beam in range(2):
         levels = requantized(scene, beams[beam])
-        for sample, bin_index, ratio in scene_detections(scene, levels, 1.0 / FALSE_MARGIN):
+        for sample, bin_index, ratio, _ in scene_detections(scene, levels, 1.0 / FALSE_MARGIN):
             if not any(belongs(burst, sample, beam) for burst in scene.bursts):
                 problems.append("false detection beam %d sample %d phase %d ratio %.1f" % (beam, sample, sample % 256, ratio))
         strong = scene_detections(scene, levels, DETECTION_MARGIN)
@@ -296,6 +329,11 @@ def write_case(scene, beams, info):
             record[11] = DOPPLER_TOLERANCE
             last = burst.last_sample()
             record[12:16] = [(last >> shift) & 0xFF for shift in (24, 16, 8, 0)]
+            exact = refined_detection(scene, burst, beams[burst.beam]) if scene.loop else None
+            if exact and burst.reported:
+                peak, refined, start = exact
+                record[16:20] = [1, peak, refined >> 8, refined & 0xFF]
+                record[20:24] = [(start >> shift) & 0xFF for shift in (24, 16, 8, 0)]
             record[32:32 + len(burst.data)] = burst.data
             handle.write("".join("%02x" % byte for byte in record) + "\n")
     words = [0] * INFO_WORDS
@@ -307,6 +345,7 @@ def write_case(scene, beams, info):
     words[5] = scene.threshold
     words[6] = scene.soft_shift
     words[7] = 0x80 | scene.agc_step
+    words[24] = scene.loop or 0
     for index, value in info.items():
         words[index] = value
     for base, code in ((16, CODE_A), (20, CODE_B)):
@@ -367,6 +406,7 @@ def acquisition(attempt):
     generator = np.random.default_rng(200 + attempt)
     scene = Scene("acquisition", 2100, 5.0, 200 + attempt, threshold=0xFF)
     scene.schedule = scene.regular_schedule()
+    scene.loop = HELD_LOOP
     # The strong burst of each beam is first found over its periods 1 and 2, the weaker one, which starts
     # later, over its periods 0 and 1
     plan = [(0, early(generator, 100, 180), 11.0, 0.0, 0.0), (0, early(generator, 380, 460), 8.0, model.BIN_SPACING_HZ, 180.0),

@@ -157,3 +157,37 @@ def test_default_and_scene_codes_have_low_sidelobes():
 def test_refiner_error_bounded_within_band():
     errors = [abs(model.refined_doppler_error(hz)) for hz in np.arange(-47000, 47001, 250)]
     assert max(errors) < 0.27 * model.BIN_SPACING_HZ
+
+
+@pytest.mark.parametrize("value", [0, 1, 15, 16, 31, 200, 4095, 25088, 65535])
+def test_peak_byte_brackets_the_sum(value):
+    peak = model.peak_byte(value)
+    exponent = peak >> 4
+    assert model.peak_value(peak) <= value < model.peak_value(peak) + (1 << exponent)
+    assert exponent == 0 or peak & 15 >= 8
+
+
+def test_bin_fraction_limits_and_sign():
+    assert model.bin_fraction(100, 100, 0) == 7
+    assert model.bin_fraction(100, 0, 100) == -8
+    assert model.bin_fraction(100, 50, 50) == 0
+    assert model.bin_fraction(0, 0, 0) == 0
+    assert model.bin_fraction(100, 30, 10) == 1
+
+
+def test_code_fraction_follows_the_chip_edge():
+    wave = 10.0 * np.repeat(model.code_chips(), 2)
+    quiet = np.zeros(768)
+    # Chip 0 on sample 256 makes 511 the peak, and the next period starts a whole sample after it
+    on_time = np.zeros(768)
+    on_time[256:512] = wave
+    assert model.code_fraction((on_time, quiet), 511, 0) == 7
+    # One sample earlier the early correlation takes every chip
+    early = np.zeros(768)
+    early[255:511] = wave
+    assert model.code_fraction((early, quiet), 511, 0) <= -7
+    # Half a sample earlier, as an integrate-and-dump front end sees it, early and late match
+    half = np.zeros(768)
+    half[255:511] = wave / 2
+    half[256:512] += wave / 2
+    assert model.code_fraction((half, quiet), 511, 0) == 0

@@ -754,6 +754,7 @@ module brx_tb;
     if (bits != record_byte(found, 1) - 8'd16) fail($sformatf("%s: BITS %0d, expected %0d", text, bits, record_byte(found, 1) - 16));
     error = $signed(16'(doppler - {record_byte(found, 8), record_byte(found, 9)}));
     if (error > int'(record_byte(found, 11)) || -error > int'(record_byte(found, 11))) fail($sformatf("%s: DOPPLER off by %0d", text, error));
+    if (info[24][7:4] == 4'hF && record_byte(found, 16)[0]) held_loop_fields(text, found, arrival, doppler, peak);
     if (record_flag(found, 1) && !flags[0]) fail($sformatf("%s: burst %0d must decode but CRC failed", text, found));
     if (flags[0]) begin
       for (int index = 0; index < bits / 8 && 10 + index < payload.size(); index++) begin
@@ -763,6 +764,25 @@ module brx_tb;
           break;
         end
       end
+    end
+  endtask
+
+  // With the frequency loop at shift 15 a step is cross x 64 >> 15, at most one frequency LSB for a cross
+  // product of 5-bit sums, and there is one step a segment over at most HEADER_LEN periods. DOPPLER drops the
+  // low four bits, so it stays within HEADER_LEN / 4 + 1 units of the refined bin, while one step of the bin
+  // fraction is 16 units. PEAK comes straight from the search sums and must be exact. The code loop acts only
+  // when abs(E - L) exceeds abs(P_i) + abs(P_q), about a third of a chip off, and a channel that starts from
+  // the refined code phase stays inside that, so ARRIVAL must be the refined arrival time exactly.
+  task automatic held_loop_fields(input string text, input int found, input logic [31:0] arrival, input logic [15:0] doppler,
+                                  input logic [7:0] peak);
+    int error;
+    int bound;
+    if (arrival != record_word(found, 20)) fail($sformatf("%s: ARRIVAL %08h, the refined code phase gives %08h", text, arrival, record_word(found, 20)));
+    error = $signed(16'(doppler - {record_byte(found, 18), record_byte(found, 19)}));
+    bound = int'(record_byte(found, 2)) / 4 + 1;
+    if (peak != record_byte(found, 17)) fail($sformatf("%s: PEAK %02h, the search gives %02h", text, peak, record_byte(found, 17)));
+    if (error > bound || -error > bound) begin
+      fail($sformatf("%s: DOPPLER %04h, the refined bin gives %02h%02h", text, doppler, record_byte(found, 18), record_byte(found, 19)));
     end
   endtask
 
@@ -813,6 +833,7 @@ module brx_tb;
     write_reg(8'h10, 8'h01);
     write_regs(8'h11, {8'hFF, 8'(info[2]), 8'(info[3]), 8'(info[4]), 8'(info[6])});
     write_reg(8'h16, 8'(info[7]));
+    if (info[24] != 0) write_reg(8'h18, 8'(info[24]));
     if (sample_now >= 500) fail("start-up settings late for the boundary at 512");
     wait_sample(520);
     write_reg(8'h11, 8'(info[5]));
