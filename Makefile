@@ -145,9 +145,12 @@ ci: model-test
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command in every mode, then the project's own checks. Both are run even if
 # the first fails, and the target fails if either does.
-signoff: eco
+# The ECO stage is not in this path: on the third pass it worsened the extracted setup slack
+# (runs/third_full_pass.rst), so the base layout is the one signed off.
+SIGNOFF_VARIANT ?= base
+signoff: $(WORK)/results/ihp-sg13g2/brx_chip/$(SIGNOFF_VARIANT)/6_final.gds
 	status=0; \
-	signoff run signoff/brx_chip.toml -D work=$(WORK) -D variant=eco --out build/signoff_full || status=1; \
+	signoff run signoff/brx_chip.toml -D work=$(WORK) -D variant=$(SIGNOFF_VARIANT) --record --out build/signoff_full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -170,7 +173,7 @@ picture: $(RESULTS)/$(PICTURE_STAGE).odb
 # The IR check takes the toggle counts of the bench's workload and mbist runs on the RTL,
 # renamed to the final netlist's drivers (SAIF). The timer propagates them to the other nets.
 # Set empty, the check falls back to its stated vectorless toggle rate and says so.
-FINAL = $(ECO_RESULTS)/6_final
+FINAL = $(WORK)/results/ihp-sg13g2/brx_chip/$(SIGNOFF_VARIANT)/6_final
 ACTIVITY = build/own/activity
 WORKLOAD_ACTIVITY ?= $(ACTIVITY)/workload.saif
 BIST_ACTIVITY ?= $(ACTIVITY)/mbist.saif

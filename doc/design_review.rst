@@ -45,7 +45,7 @@ reason, and each names the test or run that covers it. A finding whose cover has
      - serious
      - Nine macros accessed every cycle draw about 85 mW against about 30 mW for the sustained run, so a grid signed off at 1.25 times the sustained run would drop about 60 mV in BIST.
      - March in three groups of three macros; the own IR and current-density script also analyses the BIST run.
-     - scripts/ir_em.tcl with the BIST workload; run only vectorless on a placed database so far
+     - scripts/ir_em.tcl on the routed base of the third pass with the bench's mbist activity (``make ir-bist``): 60.5 mW core power (75.7 mW analysed), drop within 24 mV on both rails and current density within 70% of the DC limits
    * - R7
      - minor
      - u_cand and u_rfifo read in up to 5.42 ns at the slow corner, leaving about 1.3 ns for wire and setup.

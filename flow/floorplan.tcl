@@ -66,21 +66,17 @@ global_connect
 connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 
-# The reserved pads have no net in the netlist, yet each touches its bond pad. A net of the
-# layout alone joins the two, so that LVS sees one node and no port is made. Like the
-# signal pads' outer nets it is special, so the routers leave it to the abutment.
+# The reserved pads stay unbonded until the monitor is added. Their bond pads go, since a
+# bond pad touching a pad pin that has no net reads as a short in LVS, and a net of the
+# layout alone turns the analog pad's model into a loop in every gate-level simulation.
 foreach pad [$block getInsts] {
-  if {![string match u_pad_reserved_* [$pad getName]]} {
-    continue
+  if {[string match u_pad_reserved_* [$pad getName]]} {
+    set bond [$block findInst IO_BOND_[$pad getName]]
+    if {$bond eq "NULL"} {
+      error "no bond pad beside [$pad getName]"
+    }
+    odb::dbInst_destroy $bond
   }
-  set bond [$block findInst IO_BOND_[$pad getName]]
-  if {$bond eq "NULL"} {
-    error "no bond pad beside [$pad getName]"
-  }
-  set net [odb::dbNet_create $block "[string range [$pad getName] 6 end]_bond"]
-  $net setSpecial
-  [$pad findITerm pad] connect $net
-  [lindex [lmap iterm [$bond getITerms] {expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : $iterm}}] 0] connect $net
 }
 remove_io_rows
 

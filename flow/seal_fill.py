@@ -35,7 +35,7 @@ print(f"Seal ring {width + 2 * edge:.1f} x {height + 2 * edge:.1f} um")
 # an Activ filler square of 3.4 um on a 5 um pitch (space 1.6 um) with a GatPoly filler
 # strip of 4.2 x 1.4 um across it (end caps 0.4 um, space 0.8 um), placed on a grid of its
 # own in each free polygon. Tiles go only inside
-# the seal ring and outside every cell, pad and macro (vias are cells of the stream too,
+# the seal ring, clear of its own Activ and poly, and outside every cell, pad and macro (vias are cells of the stream too,
 # and are no obstacle), which carry their own devices, at
 # least 1.5 um from any of them and from the keep-out. This goes ahead of the metal fill,
 # whose tiles are cells of the top as well.
@@ -49,7 +49,13 @@ for instance in top.each_inst():
     if instance.cell_index != seal and not layout.cell(instance.cell_index).name.startswith("VIA_"):
         cells.insert(instance.bbox())
 cells.merge()
-blocked = cells.sized(microns(1.5)) + pya.Region(keepout).sized(microns(1.5))
+seal_shapes = pya.Region()
+for layer in layout.layer_indexes():
+    info = layout.get_info(layer)
+    if (info.layer, info.datatype) not in ((189, 4), (39, 4)):
+        seal_shapes.insert(layout.cell(seal).begin_shapes_rec(layer))
+seal_shapes.transform(pya.Trans(pya.Vector(round(die_x0 / dbu), round(die_y0 / dbu))))
+blocked = cells.sized(microns(1.5)) + pya.Region(keepout).sized(microns(1.5)) + seal_shapes.sized(microns(1.5))
 room = seal_inner - blocked
 
 tile = layout.create_cell("brx_fill_activ")

@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 work = "build/flow"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "$work/results/ihp-sg13g2/brx_chip/base/1_2_yosys.v"
@@ -179,8 +179,3 @@ reason = "scan flip-flops are swapped in before the power grid and stitched afte
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, placed where a chain passes from one clock tree to another; they are transparent while the clock is low and hold the shift data for half a cycle"
-
-[[allow]]
-what = "undriven"
-names = ["reserved_west_0_bond", "reserved_west_1_bond", "reserved_south_0_bond", "reserved_south_1_bond"]
-reason = "each reserved analog pad is joined to its bond pad by a net of the layout alone, which nothing drives until the monitor is added"
