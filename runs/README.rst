@@ -14,7 +14,7 @@ abc area, 10 channels  placed -1.30 ns        -18.5 ns   -0.53 ns  not run  --  
 main, 10 channels      placed -0.34 ns        see record -0.51 ns  not run  --       32.8k 47%   placed_10_channels.rst
 first full pass        GDS    -0.625 ns (GRT) -6.36 ns   +0.021 ns 0        not done 32.8k 51%   first_full_pass.rst
 second pass, sign-off  GDS    -1.06 ns        -37.4 ns   -0.57 ns  0        37       32.6k 55%   second_full_pass.rst
-third pass, sign-off   GDS    -1.36 ns        -25.2 ns   -0.15 ns  0        see rec. 32.8k 56%   third_full_pass.rst
+third pass, sign-off   GDS    -1.36 ns        -25.2 ns   -0.15 ns  0        2        32.8k 56%   third_full_pass.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
 Hold is with ideal clocks before any hold repair. Utilization here is the tool's own figure over the whole core; the

@@ -46,7 +46,7 @@ others       pass     size, structure, placement, grid, parasitics, corners, ant
 DRC went from 37 markers in the second pass to four rules here: the density windows of Activ and Metal2 to
 Metal5 now pass with the project's fill, the two global densities (GatPoly 15%, Metal2 35%) do not, and the Activ
 tiles that the fill placed against the seal ring broke AFil.c1 and GFil.d. The corrected fill keeps 1.5 um from
-every seal-ring shape.
+every seal-ring shape. On the GDS streamed again with it, DRC (1,072 s) leaves two markers, GFil.g and M2.j.
 
 The project's own scripts on the base: scan shift through all eight chains (PASS), four-state simulation (PASS),
 clock slew in four modes at three corners (PASS, since the SDC sets no clock-path transition limit), and IR and

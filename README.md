@@ -29,7 +29,7 @@ section "RTL freeze").
 | core utilization at placement | 52% | 51.9% of the core less the keep-out | third pass, floorplan check |
 | static IR drop at 1.25 x power | 24 mV per rail | sustained 5.40 mV VDD, 6.22 mV VSS; BIST 4.70 / 5.08 mV | third pass, own script |
 | supply current density | 70% of the DC limit | 67.5% (sustained, Metal1 rail); 45.1% (BIST) | third pass, own script |
-| DRC | no marker | four rules before the fill fix (two global densities, two fill spacings) | third pass |
+| DRC | no marker | 2 markers: global GatPoly and Metal2 density (every window passes) | third pass, DRC after the fill fix |
 | LVS | clean | clean | third pass |
 | bench coverage | 90% lines and branches | 99.55% and 98.83% | third pass |
 | bench mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | third pass |
@@ -55,7 +55,8 @@ section "RTL freeze").
 - Weaknesses found: a channel started on a noise or late candidate can still report a phantom about one time in
   ten; arrival and Doppler accuracy are not specified, so the bench's tolerances come from the case generator and
   the model's integer search; the IR figures rest on RTL activity propagated by the timer; the kit's extra DRC
-  rules are left out, as at a release of this size; DRC runs as a second step after the fill fix.
+  rules are left out, as at a release of this size; the DRC figure comes from a second run on the GDS streamed
+  again after the fill fix.
 
 ## Tools
 
