@@ -92,10 +92,16 @@ export CTS_BUF_DISTANCE = 100
 export MAX_FANOUT = 8
 export SPLIT_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN = 0.05
+# Sign-off read setup 0.6 ns worse than the flow's own extraction on the third pass, mostly on
+# long nets (runs/third_full_pass.rst); the flow repairs to tighter electrical targets and a margin.
+export SETUP_SLACK_MARGIN = 0.2
+export FLOW_MAX_TRANSITION = 0.6
+export FLOW_MAX_CAPACITANCE = 0.2
 # Sign-off times one corner at a time from its own extraction; 0.03 ns left no hold margin there.
 export HOLD_SLACK_MARGIN = 0.1
-export TEST_HOLD_SLACK_MARGIN = 0.1
+# Scan-test hold lost 0.25 ns between this stage and sign-off on the third pass (hi_data into
+# u_host_rx, host_rst_n removal), so its margin covers that drift.
+export TEST_HOLD_SLACK_MARGIN = 0.35
 export HOLD_BUFFER_PERCENT = 20
 export CTS_REPAIR_PASSES = 10
 

@@ -22,7 +22,7 @@ module brx_channel (
   input  logic [3:0]  finish_count,
   input  logic        forget_fields,
   input  logic        request_search,
-  input  logic [3:0]  request_head,
+  input  logic [3:0]  request_head_next,
 
   // Start values for an allocation
   input  logic        start_beam,
@@ -170,12 +170,19 @@ module brx_channel (
     end
   end
 
-  // Chip history: the late chip of a sample is the early chip of the sample two before it
+  // Chip history: the late chip of a sample is the early chip of the sample two before it. A start
+  // clears it, so that the first samples of a burst do not depend on what the channel held before or
+  // on its power-up state.
   always_ff @(posedge clk) begin
-    if (cycle == 4'd1) begin
+    if (start) begin
+      chip_early <= 1'b0;
+    end else if (cycle == 4'd1) begin
       chip_early <= chip;
     end
-    if (active) begin
+    if (start) begin
+      chip_previous <= 1'b0;
+      chip_late     <= 1'b0;
+    end else if (active) begin
       chip_previous <= chip_early;
       chip_late     <= chip_previous;
     end
@@ -492,6 +499,23 @@ module brx_channel (
     end
   end
 
+  // HEAD MATCH
+  // The compare of the stamp with the bank's head is registered from the next values of both, so that
+  // head_match equals (stamp == head) in every cycle, while the head's fan-out to the channels
+  // stays off the path through the read word. Both are zero after the reset.
+  logic [3:0] stamp_next;
+  logic       head_match;
+
+  assign stamp_next = ((cycle == 4'd1) && (state == DONE)) ? finish_count : stamp;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_match <= 1'b1;
+    end else begin
+      head_match <= stamp_next == request_head_next;
+    end
+  end
+
   // READ WORD
   // The bank reads the word only at this channel's turn, so the kind leaves the turn out: that keeps the
   // turn decode off the path through the bank's word multiplexer.
@@ -499,7 +523,7 @@ module brx_channel (
     if (state == IDLE) begin
       kind = KIND_FREE;
     end else if (state == DONE) begin
-      kind = (request_search && (stamp == request_head)) ? KIND_REPORT : KIND_DONE;
+      kind = (request_search && head_match) ? KIND_REPORT : KIND_DONE;
     end else if (tracking && (step == 4'd0)) begin
       kind = KIND_NORM;
     end else if ((header_phase || data_phase) && (step == 4'd1)) begin

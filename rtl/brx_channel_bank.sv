@@ -92,6 +92,7 @@ module brx_channel_bank #(
   logic                    release_now;
   logic [3:0]              finish_count;
   logic [3:0]              head;
+  logic [3:0]              head_next;          // head after this cycle's accepted request
   logic [11:0]             start_position;
   logic [19:0]             start_frequency;
   logic [7:0]              start_length;
@@ -124,7 +125,7 @@ module brx_channel_bank #(
       .finish_count          (finish_count),
       .forget_fields         (forget),
       .request_search        (!dec_req_valid),
-      .request_head          (head),
+      .request_head_next     (head_next),
       .start_beam            (cand_data[47]),
       .start_bank            (cand_data[46]),
       .start_phase           (cand_data[45:38]),
@@ -462,6 +463,8 @@ module brx_channel_bank #(
 
   assign finish       = (kind == KIND_SUM) && !word[34] && !word[35] && word[36];
   assign request_load = !dec_req_valid && (kind == KIND_REPORT) && word[49];
+
+  assign head_next = (dec_req_valid && dec_req_ready) ? head + 4'd1 : head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

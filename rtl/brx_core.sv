@@ -136,6 +136,7 @@ module brx_core #(
   logic [3:0]  smp_count;
   logic        slot_start;
   logic [27:0] sample_number;
+  logic        period_first;
   logic [11:0] raw_b0;
   logic [11:0] raw_b1;
   logic        ev_overrun;
@@ -170,6 +171,7 @@ module brx_core #(
     .slot_start    (slot_start),
     .slot_cycle    (),
     .sample_number (sample_number),
+    .period_first  (period_first),
     .raw_b0        (raw_b0),
     .raw_b1        (raw_b1),
     .ev_overrun    (ev_overrun),
@@ -332,6 +334,7 @@ module brx_core #(
     .clk            (core_clk),
     .rst_n          (dp_rst_n),
     .slot_start     (slot_start),
+    .period_first   (period_first),
     .sample_number  (sample_number),
     .cfg_integ_len  (cfg_integ_len),
     .active_bank    (active_bank),
@@ -357,6 +360,7 @@ module brx_core #(
     .clk            (core_clk),
     .rst_n          (dp_rst_n),
     .slot_start     (slot_start),
+    .period_first   (period_first),
     .sample_number  (sample_number),
     .cfg_integ_len  (cfg_integ_len),
     .active_bank    (active_bank),

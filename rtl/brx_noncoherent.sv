@@ -3,6 +3,7 @@ module brx_noncoherent (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        slot_start,
+  input  logic        period_first,     // sample_number[7:0] == 0
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [27:0] sample_number,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -35,7 +36,7 @@ module brx_noncoherent (
   logic       period_start;
   logic       slot_late;
 
-  assign period_start   = slot_start && (sample_number[7:0] == 8'd0);
+  assign period_start   = slot_start && period_first;
   assign integ_boundary = period_start && (!started || (period == 2'(cfg_integ_len - 3'd1)));
 
   always_ff @(posedge clk or negedge rst_n) begin

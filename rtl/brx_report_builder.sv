@@ -101,7 +101,10 @@ module brx_report_builder (
 
   // Every report waits for room for the longest one (43 bytes in 11 words). While the link is down a
   // finished burst is taken and dropped, so that the decoder is not held.
-  assign start = !busy && !report_hold && pick_any && (!link_up || wr_free >= 9'd11);
+  // The next report also waits for the write register to empty, so that wr_free counts every byte.
+  logic write_pending;
+
+  assign start = !busy && !write_pending && !report_hold && pick_any && (!link_up || wr_free >= 9'd11);
 
   assign status_ack      = start && pick == STATUS;
   assign sample_snapshot = status_ack;
@@ -224,12 +227,35 @@ module brx_report_builder (
     end
   end
 
-  // Bytes go into u_rfifo one lane at a time, so no word register is needed
-  assign wr_valid = emit && !lost_now;
-  assign wr_lane  = index[1:0];
-  assign wr_byte  = out_byte;
+  // WRITE REGISTER
+  // Bytes go into u_rfifo one lane at a time, a cycle after they are formed: the register keeps the
+  // byte multiplexer and the wires to the macro in different cycles. A byte still in the register
+  // when the host link goes down is dropped with the rest of its report, since u_rfifo is then reset.
+  logic write_clk;
 
-  assign report_quiet   = !busy;
+  brx_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (emit),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= emit && !lost_now;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    wr_lane <= index[1:0];
+    wr_byte <= out_byte;
+  end
+
+  assign wr_valid = write_pending && link_up;
+
+  assign report_quiet   = !busy && !write_pending;
   assign ev_burst       = done && kind == BURST && !lost_now;
   assign ev_report_lost = done && kind == BURST && lost_now;
 

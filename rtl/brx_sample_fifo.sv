@@ -10,6 +10,7 @@ module brx_sample_fifo (
   output logic        slot_start,
   output logic [3:0]  slot_cycle,
   output logic [27:0] sample_number,
+  output logic        period_first,     // sample_number[7:0] == 0, registered with it
   output logic [11:0] raw_b0,
   output logic [11:0] raw_b1,
   output logic        ev_overrun,
@@ -132,15 +133,23 @@ module brx_sample_fifo (
     upper_carried <= sample_number[27:4] + 24'd1;
   end
 
+  // The first sample of a code period is flagged from the new value, in the same register stage, so that
+  // the integration boundary does not wait for the sample number's fan-out
+  logic [27:0] sample_next;
+
+  assign sample_next = {(count <= sample_number[3:0]) ? upper_carried : sample_number[27:4], count};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_number <= '1;
+      period_first  <= 1'b0;
       lost_samples  <= '0;
       ev_overrun    <= 1'b0;
     end else begin
       ev_overrun <= pop && (count != sample_number[3:0] + 4'd1);
       if (pop) begin
-        sample_number <= {(count <= sample_number[3:0]) ? upper_carried : sample_number[27:4], count};
+        sample_number <= sample_next;
+        period_first  <= sample_next[7:0] == 8'd0;
         lost_samples  <= count - sample_number[3:0] - 4'd1;
       end
     end

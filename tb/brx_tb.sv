@@ -82,6 +82,7 @@ module brx_tb;
   bit [1:0] notice_bits = 2'b00;
   bit       reset_since_edge = 1'b0;
   int       power_up_edges = 0;        // host edges seen in the first reset
+  bit       before_reset = 1'b1;       // power-up time before the resets first fall: nothing is judged
   bit       accept_orphans = 1'b0;
   longint   host_release_cycle = -1;
   longint   core_release_cycle = -1;
@@ -346,6 +347,7 @@ module brx_tb;
     bit in_reset;
     bit moved_in;
     bit moved_out;
+    if (before_reset) return;
     in_reset = !core_rst_n || !host_rst_n;
     moved_in = hi_valid && hi_ready;
     moved_out = ho_valid && ho_ready;
@@ -805,11 +807,20 @@ module brx_tb;
 
   // START-UP
   // Both resets fall just after time zero, so that every asynchronous reset sees its edge
+  // An event-driven simulator resets an asynchronous-reset flip-flop only at the falling edge of its
+  // reset or at a clock edge in reset, whereas the silicon's reset acts on its level. From a random
+  // power-up state a reset synchronizer's output can start low and then never falls, so registers behind
+  // a closed clock gate would keep their power-up values. The pins therefore stay high for three
+  // sample clocks, which brings every synchronizer's output high, before the resets fall; the pins are
+  // not judged in that time.
+  localparam real POWER_UP_HIGH_NS = 400.0;
+
   task automatic power_up();
     logic [7:0] value;
-    #0.5;
+    #(POWER_UP_HIGH_NS);
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
+    before_reset = 1'b0;
     notice_bits = 2'b11;
     #(CORE_RESET_NS + 100.0);
     host_rst_n = 1'b1;
