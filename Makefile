@@ -69,7 +69,8 @@ $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_2_detail_place.odb $(STAMPS)/cts.sum
 	$(call STAGE,cts,4_1_cts)
 # Hold repair in scan test, timed with the scan-test constraints alone
 $(RESULTS)/4_2_test_hold.odb: $(RESULTS)/4_1_cts.odb $(STAMPS)/test_hold.sum
-	$(call STAGE,test_hold,4_2_test_hold) HOLD_FROM=4_1_cts HOLD_TO=4_2_test_hold HOLD_SDC=$(CURDIR)/constraints/brx_chip_test.sdc
+	$(call STAGE,test_hold,4_2_test_hold) HOLD_FROM=4_1_cts HOLD_TO=4_2_test_hold HOLD_SDC=$(CURDIR)/constraints/brx_chip_test.sdc \
+	  HOLD_TESTER_INPUTS=1
 # Hold repair in BIST, with port B of u_rfifo on core_clk
 $(RESULTS)/4_3_bist_hold.odb: $(RESULTS)/4_2_test_hold.odb $(STAMPS)/test_hold.sum
 	$(call STAGE,test_hold,4_3_bist_hold) HOLD_FROM=4_2_test_hold HOLD_TO=4_3_bist_hold HOLD_SDC=$(CURDIR)/constraints/brx_chip_bist.sdc

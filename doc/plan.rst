@@ -593,3 +593,18 @@ passes: the report check byte and the host read pop for timing, the packed parse
 comparison, and the carrier phase for results that no longer depend on a channel's earlier contents. Any later
 RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
 
+Changes after the freeze, each with its reason:
+
+- ``brx_channel`` clears its chip history when it starts. Reason: the synthesized netlist failed the workload
+  run from all ones and from one random start (nine channels busy of ten), because the first samples of a
+  burst used chips left from power-up or from the channel's previous burst.
+- ``brx_report_builder`` writes u_rfifo through a byte register, and the next report also waits for that
+  register to empty. Reason: sign-off's worst setup path of the third pass (-1.36 ns), from the byte index
+  through the byte multiplexer and the long wires to the macro.
+- ``brx_channel`` registers the compare of its stamp with the bank's head from the next values of both.
+  Reason: the third pass's second setup path (-1.00 ns), from the head through every channel's kind into the
+  bank's read word. The register equals the compare in every cycle.
+- ``brx_sample_fifo`` flags the first sample of a code period in the sample number's own register stage.
+  Reason: the third pass's integration boundary path (-0.88 ns) through the sample number's fan-out into the
+  shadow clock gate. The flag equals ``sample_number[7:0] == 0`` in every cycle.
+

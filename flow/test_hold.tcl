@@ -15,6 +15,12 @@ source $::env(FLOW_DIR)/corner_report.tcl
 read_db $::env(RESULTS_DIR)/$::env(HOLD_FROM).odb
 read_sdc $::env(HOLD_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# In scan test the tester's inputs are timed earlier than the constraints' 2.0 ns, for the drift
+# after routing on these paths (flow/config.mk)
+if {[info exists ::env(HOLD_TESTER_INPUTS)]} {
+  set tester_inputs [get_ports {b0_i[*] b0_q[*] b1_i[*] b1_q[*] hi_data[*] hi_valid ho_ready core_rst_n host_rst_n}]
+  set_input_delay -clock core_clk -min [expr {2.0 - $::env(TEST_HOLD_INPUT_MARGIN)}] $tester_inputs
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "in [file rootname [file tail $::env(HOLD_SDC)]] before repair"
