@@ -98,13 +98,16 @@ export SETUP_SLACK_MARGIN = 0.2
 export FLOW_MAX_TRANSITION = 0.6
 export FLOW_MAX_CAPACITANCE = 0.2
 # Sign-off times one corner at a time from its own extraction; 0.03 ns left no hold margin there.
-export HOLD_SLACK_MARGIN = 0.1
+# With 0.1 ns the fourth pass still missed hold by 0.028 ns at fast on SRAM data inputs: the
+# repair reached +0.100 ns at global route and +0.018 ns after its legalization.
+export HOLD_SLACK_MARGIN = 0.2
 export TEST_HOLD_SLACK_MARGIN = 0.1
 # Scan-test hold from the tester's inputs lost 0.25 ns between the hold stage and sign-off on the
 # third pass (hi_data into u_host_rx, host_rst_n removal). A margin of 0.35 ns on every endpoint
 # asked for hold buffers on 17,046 scan paths and ran out of buffers, so the scan-test hold stage
-# instead times those inputs this much earlier than the tester drives them.
-export TEST_HOLD_INPUT_MARGIN = 0.3
+# instead times those inputs this much earlier than the tester drives them. At 0.3 ns the fourth
+# pass left the hold stage at +0.007 ns (slow) and sign-off read -0.318 ns on the same paths.
+export TEST_HOLD_INPUT_MARGIN = 0.7
 export HOLD_BUFFER_PERCENT = 20
 export CTS_REPAIR_PASSES = 10
 
