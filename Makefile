@@ -152,7 +152,7 @@ SIGNOFF_VARIANT ?= base
 signoff: $(WORK)/results/ihp-sg13g2/brx_chip/$(SIGNOFF_VARIANT)/6_final.gds
 	status=0; \
 	signoff run signoff/brx_chip.toml -D work=$(WORK) -D variant=$(SIGNOFF_VARIANT) --record --out build/signoff_full || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # Placed timing in a mode: make report-timing REPORT_SDC=constraints/brx_chip_func.sdc

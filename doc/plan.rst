@@ -607,4 +607,7 @@ Changes after the freeze, each with its reason:
 - ``brx_sample_fifo`` flags the first sample of a code period in the sample number's own register stage.
   Reason: the third pass's integration boundary path (-0.88 ns) through the sample number's fan-out into the
   shadow clock gate. The flag equals ``sample_number[7:0] == 0`` in every cycle.
+- ``brx_channel_bank`` decodes the record take from the turn word ahead of its register. Reason: the fourth
+  pass's worst setup path (-0.489 ns), from the bank's word through the record-free signal into every channel's
+  kind and back into the word. The register equals the old decode of the word in every cycle.
 

@@ -15,7 +15,11 @@ main, 10 channels      placed -0.34 ns        see record -0.51 ns  not run  --  
 first full pass        GDS    -0.625 ns (GRT) -6.36 ns   +0.021 ns 0        not done 32.8k 51%   first_full_pass.rst
 second pass, sign-off  GDS    -1.06 ns        -37.4 ns   -0.57 ns  0        37       32.6k 55%   second_full_pass.rst
 third pass, sign-off   GDS    -1.36 ns        -25.2 ns   -0.15 ns  0        2        32.8k 56%   third_full_pass.rst
+fourth pass, sign-off  GDS    -0.489 ns       -1.7 ns    -0.32 ns  0        2        32.5k 57%   fourth_full_pass.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
-Hold is with ideal clocks before any hold repair. Utilization here is the tool's own figure over the whole core; the
+On placed rows, hold is with ideal clocks before any hold repair; sign-off rows give sign-off's worst hold over
+every mode and corner. Utilization here is the tool's own figure over the whole core; the
 project's measure, which leaves out the keep-out, is in the floorplan check.
+
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the fourth pass's.
