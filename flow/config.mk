@@ -99,8 +99,10 @@ export FLOW_MAX_TRANSITION = 0.6
 export FLOW_MAX_CAPACITANCE = 0.2
 # Sign-off times one corner at a time from its own extraction; 0.03 ns left no hold margin there.
 # With 0.1 ns the fourth pass still missed hold by 0.028 ns at fast on SRAM data inputs: the
-# repair reached +0.100 ns at global route and +0.018 ns after its legalization.
-export HOLD_SLACK_MARGIN = 0.2
+# repair reached +0.100 ns at global route and +0.018 ns after its legalization. A run at 0.2 ns
+# (fifth pass, first try) found 11,248 endpoints after the tree, left u_rfifo's B_ADDR at -0.92 ns
+# and setup at -0.95 ns, and was stopped at global route, so the margin stays at 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.1
 export TEST_HOLD_SLACK_MARGIN = 0.1
 # Scan-test hold from the tester's inputs lost 0.25 ns between the hold stage and sign-off on the
 # third pass (hi_data into u_host_rx, host_rst_n removal). A margin of 0.35 ns on every endpoint
