@@ -607,7 +607,9 @@ Changes after the freeze, each with its reason:
 - ``brx_sample_fifo`` flags the first sample of a code period in the sample number's own register stage.
   Reason: the third pass's integration boundary path (-0.88 ns) through the sample number's fan-out into the
   shadow clock gate. The flag equals ``sample_number[7:0] == 0`` in every cycle.
-- ``brx_channel_bank`` decodes the record take from the turn word ahead of its register. Reason: the fourth
-  pass's worst setup path (-0.489 ns), from the bank's word through the record-free signal into every channel's
-  kind and back into the word. The register equals the old decode of the word in every cycle.
+
+One further change was made and taken back: ``brx_channel_bank`` decoding the record take from the turn word
+ahead of its register, for the fourth pass's worst setup path (-0.489 ns). Its flow run failed at global route for
+a cause in the flow (runs/fifth_pass.rst), so the frozen RTL stands as signed off in the fourth pass until the
+change can be judged on a sound run.
 

@@ -102,14 +102,17 @@ export FLOW_MAX_CAPACITANCE = 0.2
 # repair reached +0.100 ns at global route and +0.018 ns after its legalization. A run at 0.2 ns
 # (fifth pass, first try) found 11,248 endpoints after the tree, left u_rfifo's B_ADDR at -0.92 ns
 # and setup at -0.95 ns, and was stopped at global route, so the margin stays at 0.1 ns.
+# With these settings and the RTL of the fourth pass, the flow repeats that pass.
 export HOLD_SLACK_MARGIN = 0.1
 export TEST_HOLD_SLACK_MARGIN = 0.1
 # Scan-test hold from the tester's inputs lost 0.25 ns between the hold stage and sign-off on the
 # third pass (hi_data into u_host_rx, host_rst_n removal). A margin of 0.35 ns on every endpoint
 # asked for hold buffers on 17,046 scan paths and ran out of buffers, so the scan-test hold stage
 # instead times those inputs this much earlier than the tester drives them. At 0.3 ns the fourth
-# pass left the hold stage at +0.007 ns (slow) and sign-off read -0.318 ns on the same paths.
-export TEST_HOLD_INPUT_MARGIN = 0.7
+# pass left the hold stage at +0.007 ns (slow) and sign-off read -0.318 ns on the same paths. A
+# trial at 0.7 ns (fifth pass, second try) still left -0.049 ns at slow after the stage, and that
+# run failed for another cause (runs/fifth_pass.rst), so 0.3 ns stands until it is judged alone.
+export TEST_HOLD_INPUT_MARGIN = 0.3
 export HOLD_BUFFER_PERCENT = 20
 export CTS_REPAIR_PASSES = 10
 

@@ -430,18 +430,8 @@ module brx_channel_bank #(
     end
   end
 
-  // The take is decoded from the turn's word before its register, so that it equals
-  // (kind == KIND_REPORT) && !word[49] in every cycle while the decode stays off the path from the
-  // word through record_free into every channel's kind and back into the word.
   assign record_free = !rec_wr_valid && !record_take;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      record_take <= 1'b0;
-    end else begin
-      record_take <= turn_valid && (turn_word[2:0] == KIND_REPORT) && !turn_word[49];
-    end
-  end
+  assign record_take = (kind == KIND_REPORT) && !word[49];
   assign arrival     = {sample_number, 4'd8} - {16'd0, word[43:40], word[39:28]}
                        - {27'd0, slot_moved || slot_start, 4'd0};
 

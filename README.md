@@ -51,9 +51,10 @@ section "RTL freeze", which lists the changes made since with their reasons).
   latches' clock-pin slew, the mutant bar (25 of 30), global GatPoly and Metal2 density, the bond pads on
   TopMetal2, which the locked Metal5 limit counts, and one Metal1 rail at 93.7% of its DC limit in the sustained
   run (own script).
-- After the fourth pass, commit 7177887 registers the channel bank's record take from the turn word (the worst
-  setup path) and raises the hold margins from that pass's figures; its flow run and its timing checks are in
-  `runs/fifth_pass.rst` if they finished, and it has had no full sign-off.
+- After the fourth pass, two runs (`runs/fifth_pass.rst`) tried a registered record take in the channel bank and
+  larger hold margins; both were stopped at global route (a hold margin of 0.2 ns left -0.95 ns after the tree;
+  the flow's removal of rebuffer runs took out 207 cells and left -4.9 ns). The changes were taken back, so the
+  committed RTL and flow repeat the fourth pass.
 - The ECO stage on sign-off's extraction made timing worse on the third pass and is not in the sign-off path.
 - Weaknesses found: a channel started on a noise or late candidate can still report a phantom about one time in
   ten; arrival and Doppler accuracy are not specified, so the bench's tolerances come from the case generator and
