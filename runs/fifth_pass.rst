@@ -40,3 +40,8 @@ Outcome: the margins went back to the fourth pass's values and the RTL change wa
 design and flow repeat the fourth pass, which is the signed-off state. Next: keep the rebuffer-run removal only
 where it improves the worst slack (or drop it), then judge the record-take change and the input timing each on
 its own run.
+
+After the changes were taken back, ``make ci`` ran on a fresh clone of eb65e58 with an empty build folder: model
+tests, bench, coverage and mutants (mutants open, as pending), placement, the floorplan check (19 of 19, the same
+53.1% as the fourth pass) and the early sign-off run; it passed in 838 s, without the package installation that
+``.ci/run`` adds.
