@@ -194,6 +194,58 @@ def viterbi(soft, modulo=True):
     return bits
 
 
+def viterbi_paths(rows):
+    """The decoder of the specification on many bursts at once, one row of soft symbols each.
+
+    Returns the state S_t on each final path and the margin of its decision, (sum through p_1) - (sum through
+    p_0) in the hardware's halved units, so that 0 is a tie that p_0 wins. Metrics are exact integers.
+    """
+    soft = np.atleast_2d(np.asarray(rows, dtype=np.int64))
+    count, length = soft.shape
+    steps = length // 2
+    states = np.arange(64)
+    previous = [((states << 1) & 63) | oldest for oldest in (0, 1)]
+    signs = []
+    for oldest in (0, 1):
+        pairs = [branch_bits(int(state_before), int(state >> 5)) for state_before, state in zip(previous[oldest], states)]
+        signs.append(np.array([[1 - 2 * first, 1 - 2 * second] for first, second in pairs], dtype=np.int64))
+    metric = np.full((count, 64), -128, dtype=np.int64)
+    metric[:, 0] = 0
+    decisions = np.zeros((steps, count, 64), dtype=np.int64)
+    margins = np.zeros((steps, count, 64), dtype=np.int64)
+    for step in range(steps):
+        pair = soft[:, 2 * step:2 * step + 2]
+        through_zero = metric[:, previous[0]] + pair @ signs[0].T
+        through_one = metric[:, previous[1]] + pair @ signs[1].T
+        difference = through_one - through_zero
+        if np.any(difference % 2):
+            raise AssertionError("odd difference of two sums")
+        decisions[step] = difference > 0
+        margins[step] = difference // 2
+        metric = np.where(difference > 0, through_one, through_zero)
+    rows_index = np.arange(count)
+    state = np.zeros(count, dtype=np.int64)
+    path = np.zeros((count, steps), dtype=np.int64)
+    path_margins = np.zeros((count, steps), dtype=np.int64)
+    for step in range(steps - 1, -1, -1):
+        path[:, step] = state
+        path_margins[:, step] = margins[step, rows_index, state]
+        state = ((state << 1) & 63) | decisions[step, rows_index, state]
+    return path, path_margins
+
+
+def viterbi_margins(soft):
+    """Decoded bits, final path states and decision margins of one burst (see viterbi_paths)."""
+    path, margins = viterbi_paths([soft])
+    states = [int(state) for state in path[0]]
+    return [state >> 5 for state in states], states, [int(margin) for margin in margins[0]]
+
+
+def saturated_soft(coded):
+    """Soft symbols of a strong burst: every received coded 0 reads +7 and every coded 1 reads -8."""
+    return [-8 if bit else 7 for bit in coded]
+
+
 def decode_payload(soft, payload_len):
     """Decoded data bytes and the CRC verdict for one burst's soft symbols."""
     bits = viterbi(soft)[:payload_len]

@@ -28,6 +28,15 @@ ALLOCATION_SAMPLES = 40
 # a report's DOPPLER stays within a few units of the refined bin that the channel started from
 HELD_LOOP = 0xF4
 
+# A channel's symbol dot product is about 5/16 of the ideal receiver's product (the rotation gains sqrt(5) in
+# each sum, and the sums drop two bits), and a soft symbol saturates from a dot product of 4 at SOFT_SHIFT 3.
+# A burst whose decode is checked exactly must reach about four times that on every symbol.
+SATURATED_PRODUCT = 4 * 4 * 16 / 5.0
+
+# Near ties on the final path, in the hardware's halved metric units, and the share of channel errors
+NEAR_TIE = 2
+ERROR_SHARE = (0.06, 0.10)
+
 SETTINGS_SAMPLE = 512
 RECORD_BYTES = 64
 INFO_WORDS = 32
@@ -35,7 +44,7 @@ INFO_WORDS = 32
 
 class Burst:
     def __init__(self, beam, arrival, amplitude, doppler_hz, phase_deg, payload_len, header_len, code, bank,
-                 reported=True, must_decode=False, seed=0):
+                 reported=True, must_decode=False, seed=0, twinned=True):
         self.beam = beam
         self.arrival = round(arrival * 16) / 16.0
         self.amplitude = amplitude
@@ -51,6 +60,9 @@ class Burst:
         self.data = [generator.randrange(256) for _ in range((payload_len - 16) // 8)]
         self.decodes = None
         self.tracked = reported
+        self.errors = []
+        self.twinned = twinned
+        self.exact = None
 
     def peak_phase(self):
         return (int(np.ceil(self.arrival)) + 255) % 256
@@ -58,8 +70,15 @@ class Burst:
     def last_sample(self):
         return model.burst_last_sample(self.arrival, self.header_len, self.payload_len)
 
+    def received(self):
+        """Coded symbols as the channel delivers them, before the differential encoding."""
+        coded = model.coded_symbols(self.data)
+        for index in self.errors:
+            coded[index] ^= 1
+        return coded
+
     def chips(self):
-        return model.burst_chip_values(self.code, self.header_len, model.coded_symbols(self.data))
+        return model.burst_chip_values(self.code, self.header_len, self.received())
 
 
 class Scene:
@@ -82,6 +101,7 @@ class Scene:
         self.agc_step = None
         self.threshold_changes = []
         self.twin_delay = None
+        self.twin_length = None
         self.loop = None
 
     def regular_schedule(self):
@@ -111,16 +131,26 @@ def render(scene):
 
 
 def render_twins(scene, generator):
-    # Beam 1 sees exactly what beam 0 sees twin_delay samples later, noise included
+    # Up to twin_length, beam 1 sees exactly what beam 0 sees twin_delay samples later, noise included
     delay = scene.twin_delay
-    length = scene.sample_count + delay
+    length = scene.twin_length + delay
     total = generator.normal(0, scene.sigma, length) + 1j * generator.normal(0, scene.sigma, length)
     for burst in scene.bursts:
-        if burst.beam == 0:
+        if burst.beam == 0 and burst.twinned:
             total += model.burst_waveform(burst.chips(), burst.arrival, burst.doppler_hz, burst.phase_deg,
                                           burst.amplitude, length)
-    i, q = model.quantize_pins(total)
-    return [(i[:scene.sample_count], q[:scene.sample_count]), (i[delay:], q[delay:])]
+    beams = [total[:scene.twin_length], total[delay:]]
+
+    # Later samples take fresh noise on each beam, so a burst there is sent on its own beam only
+    extra = scene.sample_count - scene.twin_length
+    for beam in range(2):
+        tail = generator.normal(0, scene.sigma, extra) + 1j * generator.normal(0, scene.sigma, extra)
+        beams[beam] = np.concatenate([beams[beam], tail])
+        for burst in scene.bursts:
+            if burst.beam == beam and not burst.twinned:
+                beams[beam] += model.burst_waveform(burst.chips(), burst.arrival, burst.doppler_hz, burst.phase_deg,
+                                                    burst.amplitude, scene.sample_count)
+    return [model.quantize_pins(signal) for signal in beams]
 
 
 def held_step(beams, first, last):
@@ -290,6 +320,14 @@ def decodes(scene, burst, pins, extra_noise, seed):
     return crc_ok and data == burst.data
 
 
+def saturates(scene, burst, pins):
+    """True when every soft symbol of the burst reaches full scale with the sign of its received coded bit."""
+    levels = requantized(scene, pins)
+    soft = model.ideal_soft_symbols(levels, burst.arrival, burst.doppler_hz, burst.phase_deg, burst.code,
+                                    burst.header_len, burst.payload_len, 7.0 / SATURATED_PRODUCT)
+    return soft == model.saturated_soft(burst.received())
+
+
 def verify_decoding(scene, beams):
     problems = []
     for index, burst in enumerate(scene.bursts):
@@ -298,7 +336,62 @@ def verify_decoding(scene, beams):
         burst.decodes = clean and all(decodes(scene, burst, pins, 0.7, trial + 1) for trial in range(3))
         if burst.must_decode and not burst.decodes:
             problems.append("burst %d at %.2f does not decode with margin" % (index, burst.arrival))
+        if burst.errors:
+            if not saturates(scene, burst, pins):
+                problems.append("burst %d at %.2f has soft symbols short of full scale" % (index, burst.arrival))
+            data, crc_ok = model.decode_payload(model.saturated_soft(burst.received()), burst.payload_len)
+            if crc_ok and data != burst.data:
+                problems.append("burst %d decodes to other data that passes the CRC" % index)
+            burst.exact = data, crc_ok
     return problems
+
+
+# CHANNEL ERRORS NEAR TIES
+def near_ties(coded, error_sets):
+    """For each set of channel errors, (step, state, margin) of the decisions on the final path within NEAR_TIE."""
+    rows = []
+    for errors in error_sets:
+        received = list(coded)
+        for index in errors:
+            received[index] ^= 1
+        rows.append(model.saturated_soft(received))
+    paths, margins = model.viterbi_paths(rows)
+    found = []
+    for path, margin in zip(paths, margins):
+        steps = np.flatnonzero(np.abs(margin) <= NEAR_TIE)
+        found.append([(int(step), int(path[step]), int(margin[step])) for step in steps])
+    return found
+
+
+def tie_score(near):
+    # A state counts once more for each kind of near tie that it sees (tie, p_1 ahead, p_0 ahead)
+    kinds = {(state, (margin > 0) - (margin < 0)) for _, state, margin in near}
+    return len(near) + len(kinds)
+
+
+def tie_errors(data, seed, rounds, width=64):
+    """Channel errors in clusters, then in each round the best of width single flips, kept if no worse."""
+    coded = model.coded_symbols(data)
+    count = len(coded)
+    generator = random.Random(seed)
+    errors = set()
+    while len(errors) < 0.08 * count:
+        start = generator.randrange(count)
+        errors.update(range(start, min(count, start + generator.randint(2, 5))))
+    best = tie_score(near_ties(coded, [errors])[0])
+    for _ in range(rounds):
+        trials = []
+        for _ in range(width):
+            trial = errors ^ {generator.randrange(count)}
+            if len(trial) > ERROR_SHARE[1] * count:
+                trial.discard(generator.choice(sorted(trial)))
+            if len(trial) >= ERROR_SHARE[0] * count:
+                trials.append(trial)
+        scores = [tie_score(near) for near in near_ties(coded, trials)]
+        choice = int(np.argmax(scores))
+        if scores[choice] >= best:
+            errors, best = trials[choice], scores[choice]
+    return sorted(errors)
 
 
 # FILES
@@ -319,6 +412,8 @@ def write_case(scene, beams, info):
             record = [0] * RECORD_BYTES
             record[0] = (int(burst.reported) | (int(burst.must_decode) << 1) | (burst.beam << 2)
                          | (burst.bank << 3) | (int(bool(burst.decodes)) << 4))
+            if burst.exact:
+                record[0] |= 0x20 | (int(burst.exact[1]) << 6)
             record[1] = burst.payload_len
             record[2] = burst.header_len
             arrival = int(round(burst.arrival * 16)) & 0xFFFFFFFF
@@ -334,7 +429,8 @@ def write_case(scene, beams, info):
                 peak, refined, start = exact
                 record[16:20] = [1, peak, refined >> 8, refined & 0xFF]
                 record[20:24] = [(start >> shift) & 0xFF for shift in (24, 16, 8, 0)]
-            record[32:32 + len(burst.data)] = burst.data
+            data = burst.exact[0] if burst.exact else burst.data
+            record[32:32 + len(data)] = data
             handle.write("".join("%02x" % byte for byte in record) + "\n")
     words = [0] * INFO_WORDS
     words[0] = scene.sample_count
@@ -371,6 +467,14 @@ def build(make, attempts=60):
             decoded = sum(1 for burst in scene.bursts if burst.decodes)
             print("%-16s attempt %2d: %2d bursts, %2d decode in the ideal receiver, step %d" % (
                 scene.name, attempt, len(scene.bursts), decoded, scene.agc_step))
+            for index, burst in enumerate(scene.bursts):
+                if burst.errors:
+                    near = near_ties(model.coded_symbols(burst.data), [burst.errors])[0]
+                    print("%-16s burst %d: %d channel errors in %d coded symbols, %d near ties on the final path "
+                          "(%d exact) at %d states, CRC %s" % (
+                              "", index, len(burst.errors), 2 * (burst.payload_len + model.TAIL_BITS), len(near),
+                              sum(1 for _, _, margin in near if margin == 0), len({state for _, state, _ in near}),
+                              "correct" if burst.exact[1] else "failed"))
             return scene
         print("%-16s attempt %2d rejected: %s" % (scene.name, attempt, "; ".join(problems[:2])), file=sys.stderr)
     raise SystemExit("no clean scene for %s" % make.__name__)
@@ -399,6 +503,19 @@ def long_burst(attempt):
     scene.bursts.append(Burst(1, arrival, 13.0, doppler, phase, 248, 5, CODE_A, 1, must_decode=True, seed=101))
     scene.bursts.append(Burst(0, arrival + scene.twin_delay, 13.0, doppler, phase, 248, 5, CODE_A, 1,
                               must_decode=True, seed=101))
+
+    # Two more bursts, each after the first burst of its beam and on that beam alone, are strong enough that
+    # every soft symbol saturates. Their channel errors put many decisions of the final path at or near a
+    # tie. They start on whole samples, so that the prompt sums of a settled code loop take each chip whole.
+    scene.twin_length = scene.sample_count
+    for earlier, doppler, phase, seed in ((scene.bursts[0], -model.BIN_SPACING_HZ + 700.0, 40.0, 103),
+                                          (scene.bursts[1], 600.0, 200.0, 104)):
+        burst = Burst(earlier.beam, earlier.last_sample() + 120, 18.0, doppler, phase, 248, 5, CODE_A, 1, seed=seed,
+                      twinned=False)
+        burst.errors = tie_errors(burst.data, seed, 600)
+        scene.bursts.append(burst)
+    scene.sample_count = scene.bursts[-1].last_sample() + scene.twin_length - scene.bursts[1].last_sample()
+    scene.schedule = scene.regular_schedule()
     return scene, {9: scene.twin_delay}
 
 

@@ -68,6 +68,48 @@ def test_viterbi_tie_takes_predecessor_zero():
     assert model.viterbi([0] * 20) == [0] * 10
 
 
+def test_viterbi_margins_give_the_decoder_bits():
+    generator = np.random.default_rng(7)
+    rows = [[int(value) for value in generator.integers(-8, 8, 508)] for _ in range(4)]
+    paths, margins = model.viterbi_paths(rows)
+    for row, path, margin in zip(rows, paths, margins):
+        bits, states, path_margins = model.viterbi_margins(row)
+        assert bits == model.viterbi(row)
+        assert states == list(path) and path_margins == list(margin)
+        assert all(state >> 5 == bit for state, bit in zip(states, bits))
+
+
+def test_saturated_soft_sign_convention():
+    assert model.saturated_soft([0, 1, 1, 0]) == [7, -8, -8, 7]
+
+
+def test_tie_on_final_path_takes_predecessor_zero():
+    # Saturated symbols with dense errors give exact ties on the final path. At a tie the path must come
+    # from p_0, the predecessor whose oldest bit is 0, and from p_1 only when its sum is greater.
+    data = random_bytes(29, 8)
+    coded = model.coded_symbols(data)
+    errors = make_cases.tie_errors(data, 8, 40)
+    received = [bit ^ (index in errors) for index, bit in enumerate(coded)]
+    soft = model.saturated_soft(received)
+    bits, states, margins = model.viterbi_margins(soft)
+    ties = [step for step in range(1, len(states)) if margins[step] == 0]
+    assert ties
+    for step in range(1, len(states)):
+        oldest = states[step - 1] & 1
+        assert states[step - 1] == ((states[step] << 1) & 63) | oldest
+        assert oldest == (1 if margins[step] > 0 else 0)
+    assert bits == model.viterbi(soft, modulo=True) == model.viterbi(soft, modulo=False)
+
+
+def test_tie_errors_stay_within_share():
+    data = random_bytes(29, 9)
+    errors = make_cases.tie_errors(data, 9, 20)
+    count = len(model.coded_symbols(data))
+    low, high = make_cases.ERROR_SHARE
+    assert low * count <= len(errors) <= high * count
+    assert errors == sorted(set(errors)) and errors[-1] < count
+
+
 def test_packet_and_report_framing_round_trip():
     stream = []
     stream += model.report(model.REPORT_NOTICE, [3])

@@ -64,7 +64,7 @@ module brx_tb;
   localparam real HOST_RESET_NS = 200.0;
   localparam int READY_WITHIN_CYCLES = 20;
   localparam int BIST_QUIET_CYCLES = 20;
-  localparam int MAX_SAMPLES = 5120;
+  localparam int MAX_SAMPLES = 8192;
   localparam int MAX_BURSTS = 64;
 
   // BENCH STATE
@@ -203,7 +203,8 @@ module brx_tb;
     return bursts[burst][511 - 8 * position -: 8];
   endfunction
 
-  // Flags: bit 0 reported, 1 must decode, 2 beam, 3 bank, 4 decodes in the model's ideal receiver
+  // Flags: bit 0 reported, 1 must decode, 2 beam, 3 bank, 4 decodes in the model's ideal receiver,
+  // 5 bytes 32 on hold the exact decode of saturated soft symbols, 6 the CRC verdict of that decode
   function automatic bit record_flag(input int burst, input int position);
     logic [7:0] flags;
     flags = record_byte(burst, 0);
@@ -767,6 +768,20 @@ module brx_tb;
         end
       end
     end
+
+    // Exact decode
+    if (record_flag(found, 5)) begin
+      if (flags[0] != record_flag(found, 6)) begin
+        fail($sformatf("%s: CRC flag %0d, the exact decode gives %0d", text, flags[0], record_flag(found, 6)));
+      end
+      for (int index = 0; index < bits / 8 && 10 + index < payload.size(); index++) begin
+        if (payload[10 + index] !== record_byte(found, 32 + index)) begin
+          fail($sformatf("%s: data byte %0d is %02h, the exact decode gives %02h", text, index, payload[10 + index],
+                         record_byte(found, 32 + index)));
+          break;
+        end
+      end
+    end
   endtask
 
   // With the frequency loop at shift 15 a step is cross x 64 >> 15, at most one frequency LSB for a cross
@@ -964,16 +979,18 @@ module brx_tb;
   // later, is tracked by the next channel and must give the same report, bar CHANNEL, the beam and the
   // arrival time moved by the delay. The two channels start at turns a few samples apart, so their loops
   // may end a little apart: 2/16 sample and 2 DOPPLER units are allowed, twice what the design showed here.
+  // Two later bursts, one on each beam, carry channel errors that put many of the decoder's decisions at
+  // or near a tie, and their reports must carry the model's decode exactly.
   task automatic test_long_burst();
     logic [7:0]  value;
     logic [7:0]  first [$];
     logic [7:0]  second [$];
     int          shift;
     int          drift;
-    watchdog_cycles = 84000;
+    watchdog_cycles = 143000;
     scene_power_up("long_burst");
     watch_sample = record_word(0, 12);
-    wait_reports(82000);
+    wait_reports(141000);
     if (burst_matched[0] && burst_matched[1]) begin
       first = burst_payloads[0];
       second = burst_payloads[1];
