@@ -608,8 +608,16 @@ Changes after the freeze, each with its reason:
   Reason: the third pass's integration boundary path (-0.88 ns) through the sample number's fan-out into the
   shadow clock gate. The flag equals ``sample_number[7:0] == 0`` in every cycle.
 
-One further change was made and taken back: ``brx_channel_bank`` decoding the record take from the turn word
-ahead of its register, for the fourth pass's worst setup path (-0.489 ns). Its flow run failed at global route for
-a cause in the flow (runs/fifth_pass.rst), so the frozen RTL stands as signed off in the fourth pass until the
-change can be judged on a sound run.
+- ``brx_channel_bank`` decodes the record take from the turn word ahead of its register. Reason: the fourth
+  pass's worst setup path (-0.489 ns), from the bank's word through record_free into every channel's kind and
+  back. The register equals the old decode of the word in every cycle. A first try (fifth pass) failed at global
+  route for a cause in the flow, and the change was judged again on the sixth pass.
+- ``brx_channel_bank`` registers the candidate's part of the start position (the phase and fraction terms), so
+  that only the add of the sample number remains before the broadcast to the channels. Reason: the fourth pass's
+  second setup path (-0.377 ns), from the head candidate's phase into every channel's position register. The head
+  candidate changes only while cand_valid is low, and a channel starts at least five slots after it rises, so the
+  register holds the same value as the old sum whenever a start uses it.
+- ``brx_clock_mux`` uses the kit's double-strength multiplexer for the test clock selection. Reason: in the fourth
+  pass the single-strength cell drove the host clock tree's root with a 0.76 ns edge at slow, which made the
+  scan-test hold of the tester's inputs drift by 0.6 ns after the hold stage.
 

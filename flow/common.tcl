@@ -32,3 +32,67 @@ proc save_stage {name} {
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
+
+# REBUFFER RUNS
+# Runs of four or more single-load rebuffer cells that setup repair strung together, packed closer
+# than REBUFFER_RUN_PITCH um a cell on average. Such a run is a delay line, not repeaters on a
+# long wire, which would stand tens of microns apart.
+proc rebuffer_runs {} {
+  set block [ord::get_db_block]
+  set chain_cells [dict create]
+  foreach inst [$block getInsts] {
+    set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+    if {[string match rebuffer* [$inst getName]] && $cell ni {"" NULL} && [$cell is_buffer]} {
+      dict set chain_cells [$inst getName] 1
+    }
+  }
+  set next_cell [dict create]
+  set has_previous [dict create]
+  dict for {name flag} $chain_cells {
+    set loads {}
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach sink [[$iterm getNet] getITerms] {
+          if {[$sink isInputSignal]} {
+            lappend loads [[$sink getInst] getName]
+          }
+        }
+      }
+    }
+    if {[llength $loads] == 1 && [dict exists $chain_cells [lindex $loads 0]]} {
+      dict set next_cell $name [lindex $loads 0]
+      dict set has_previous [lindex $loads 0] 1
+    }
+  }
+  set pitch_limit [ord::microns_to_dbu $::env(REBUFFER_RUN_PITCH)]
+  set chained {}
+  set spread 0
+  dict for {name flag} $chain_cells {
+    if {[dict exists $has_previous $name]} {
+      continue
+    }
+    set run [list $name]
+    while {[dict exists $next_cell [lindex $run end]]} {
+      lappend run [dict get $next_cell [lindex $run end]]
+    }
+    if {[llength $run] < 4} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach cell_name $run {
+      lassign [[$block findInst $cell_name] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span < $pitch_limit * [llength $run]} {
+      lappend chained {*}$run
+    } else {
+      incr spread [llength $run]
+    }
+  }
+  puts "Rebuffer runs: [llength $chained] cells in packed runs, $spread in spread runs left alone"
+  return $chained
+}

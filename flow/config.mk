@@ -89,6 +89,8 @@ export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 # The Liberty fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# A leaf clock net whose sinks span more than this (um, half perimeter) is split in two
+export CLOCK_LEAF_SPAN = 400
 export MAX_FANOUT = 8
 export SPLIT_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -105,14 +107,18 @@ export FLOW_MAX_CAPACITANCE = 0.2
 # With these settings and the RTL of the fourth pass, the flow repeats that pass.
 export HOLD_SLACK_MARGIN = 0.1
 export TEST_HOLD_SLACK_MARGIN = 0.1
+# Hold repair at global route alone takes a larger margin, for the 0.08 ns that the fourth pass lost
+# after it; the tree's repair keeps 0.1 ns.
+export GRT_HOLD_SLACK_MARGIN = 0.15
 # Scan-test hold from the tester's inputs lost 0.25 ns between the hold stage and sign-off on the
 # third pass (hi_data into u_host_rx, host_rst_n removal). A margin of 0.35 ns on every endpoint
 # asked for hold buffers on 17,046 scan paths and ran out of buffers, so the scan-test hold stage
 # instead times those inputs this much earlier than the tester drives them. At 0.3 ns the fourth
 # pass left the hold stage at +0.007 ns (slow) and sign-off read -0.318 ns on the same paths. A
 # trial at 0.7 ns (fifth pass, second try) still left -0.049 ns at slow after the stage, and that
-# run failed for another cause (runs/fifth_pass.rst), so 0.3 ns stands until it is judged alone.
-export TEST_HOLD_INPUT_MARGIN = 0.3
+# run failed for another cause (runs/fifth_pass.rst). The sixth pass takes 0.5 ns, together with the
+# stronger test clock multiplexers, whose weak drive gave the slow clock edge (0.76 ns) behind the drift.
+export TEST_HOLD_INPUT_MARGIN = 0.5
 export HOLD_BUFFER_PERCENT = 20
 export CTS_REPAIR_PASSES = 10
 
@@ -122,6 +128,12 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export GRT_CONGESTION_ITERATIONS = 50
 export GRT_REPAIR_PASSES = 5
+# Removal of rebuffer runs after setup repair. It once took every run of four or more, took the
+# fourth pass at global route from -0.052 to -0.442 ns before sizing brought it back to -0.092 ns,
+# and left -4.9 ns on the fifth pass. It now takes only packed runs, closer than this pitch (um a
+# cell), after the tree and at global route.
+export REBUFFER_RUN_PITCH = 10
+export GRT_REMOVE_REBUFFER_RUNS = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_ROUNDS = 5

@@ -250,9 +250,88 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+set split_master [[ord::get_db] findMaster $::env(SPLIT_BUFFER)]
+
+# WIDE LEAF NETS
+# Sink clustering can leave a few far registers on a leaf net of a small tree. On the fourth pass a
+# sample-clock net ran 900 um to u_sample_capture.reset_stage and a lockup latch, whose clock pins
+# slewed 209 ps at typical (limit 150 ps). Such a net is cut at the widest gap along its longer
+# side, and each part gets a buffer of its own. Dummy loads stay on the net.
+set span_limit [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]
+dict for {name loads} [clock_net_loads] {
+  set net [$block findNet $name]
+  set sinks {}
+  set leaf 1
+  foreach iterm $loads {
+    set cell [$iterm getInst]
+    if {[is_buffer $cell]} {
+      set out_net [[lindex [buffer_pins $cell] 1] getNet]
+      if {$out_net ne "NULL" && [llength [input_loads $out_net]] > 0} {
+        set leaf 0
+      }
+      continue
+    }
+    if {![[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]
+        || [string match sg13g2_slgcp* [[$cell getMaster] getName]]} {
+      set leaf 0
+    }
+    lappend sinks $iterm
+  }
+  if {!$leaf || [llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span_limit} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set cut 0
+  set widest -1
+  for {set index 1} {$index < [llength $keyed]} {incr index} {
+    set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set master [expr {$driver ne "" && [is_buffer $driver] ? [$driver getMaster] : $split_master}]
+  foreach group [list [lrange $keyed 0 [expr {$cut - 1}]] [lrange $keyed $cut end]] {
+    set index [incr ::split_index]
+    set buffer [odb::dbInst_create $block $master "clock_leaf_buf_$index"]
+    set branch [odb::dbNet_create $block "clock_leaf_net_$index"]
+    $branch setSigType CLOCK
+    lassign [buffer_pins $buffer] buffer_in buffer_out
+    $buffer_in connect $net
+    $buffer_out connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $branch
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "Clock net $name: [llength $sinks] sinks over [ord::dbu_to_microns [expr {$width + $height}]] um, cut into\
+    [llength [lrange $keyed 0 [expr {$cut - 1}]]] and [llength [lrange $keyed $cut end]]"
+}
+
 # repair_design leaves a constant under case analysis, such as test_mode, and a driver shared
 # by many SRAM pins over the limit. Antenna diodes do not count.
-set split_master [[ord::get_db] findMaster $::env(SPLIT_BUFFER)]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $clock_nets [$net getName]]} {
     continue
@@ -285,6 +364,18 @@ report_corners "after the tree"
 # Setup first, then hold with a margin, at both corners at once.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -max_passes $::env(CTS_REPAIR_PASSES)
+
+# Packed rebuffer runs are delay lines that the repair built and failed on. On the sixth pass one
+# of 45 cells (4.3 ns) within 80 um left the refiner at -1.06 ns after the tree. They are taken out
+# and the paths repaired by sizing alone.
+set chained [rebuffer_runs]
+if {[llength $chained] > 0} {
+  remove_buffers {*}[get_cells $chained]
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -max_passes $::env(CTS_REPAIR_PASSES) -skip_buffering
+}
+report_corners "after the rebuffer runs"
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # LEGALIZATION

@@ -32,48 +32,11 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
 # REBUFFER CHAINS
 # Setup repair can string dozens of single-load rebuffer cells on a side path and then fail
 # on it: the first routed base on the frozen outline had a run of 30 (3.4 ns) into a
-# channel's position register, -0.49 ns after extraction. Runs of four or more are taken
-# out and the paths are repaired again by sizing alone.
-set chain_cells [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-  if {[string match rebuffer* [$inst getName]] && $cell ni {"" NULL} && [$cell is_buffer]} {
-    dict set chain_cells [$inst getName] 1
-  }
-}
-set next_cell [dict create]
-set has_previous [dict create]
-dict for {name flag} $chain_cells {
-  set loads {}
-  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach sink [[$iterm getNet] getITerms] {
-        if {[$sink isInputSignal]} {
-          lappend loads [[$sink getInst] getName]
-        }
-      }
-    }
-  }
-  if {[llength $loads] == 1 && [dict exists $chain_cells [lindex $loads 0]]} {
-    dict set next_cell $name [lindex $loads 0]
-    dict set has_previous [lindex $loads 0] 1
-  }
-}
-set chained {}
-dict for {name flag} $chain_cells {
-  if {[dict exists $has_previous $name]} {
-    continue
-  }
-  set run [list $name]
-  while {[dict exists $next_cell [lindex $run end]]} {
-    lappend run [dict get $next_cell [lindex $run end]]
-  }
-  if {[llength $run] >= 4} {
-    lappend chained {*}$run
-  }
-}
-puts "Rebuffer cells in runs of four or more: [llength $chained]"
-if {[llength $chained] > 0} {
+# channel's position register, -0.49 ns after extraction. With GRT_REMOVE_REBUFFER_RUNS set,
+# runs that are delay lines are taken out and the paths are repaired again by sizing alone.
+set chained [rebuffer_runs]
+puts "Rebuffer cells in packed runs of four or more: [llength $chained]"
+if {[llength $chained] > 0 && $::env(GRT_REMOVE_REBUFFER_RUNS)} {
   global_route -start_incremental
   remove_buffers {*}[get_cells $chained]
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_chains.rpt
@@ -83,7 +46,7 @@ if {[llength $chained] > 0} {
 }
 report_corners "after the rebuffer chains"
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt

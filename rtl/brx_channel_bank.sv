@@ -304,11 +304,21 @@ module brx_channel_bank #(
   // The channel starts at its next turn, on the sample after this one: chip 0 of a period lies at
   // phase + 1/2 + pfrac / 16. The code position runs half a sample ahead of that, which puts the
   // chip edges of the replica in the middle of the best alignment on the sample grid.
+  // The candidate's part of the position is registered. The head candidate only changes while
+  // cand_valid is low, and a start comes at least five slots after it rises.
   logic       pfrac_positive;
+  logic [7:0] start_offset;
+  logic [3:0] start_fraction;
   logic [6:0] start_bin_word;
 
   assign pfrac_positive  = !cand_pfrac[3] && (cand_pfrac != 4'd0);
-  assign start_position  = {sample_number[7:0] - cand_phase + 8'(!pfrac_positive), 4'd0 - cand_pfrac};
+
+  always_ff @(posedge clk) begin
+    start_offset   <= 8'(!pfrac_positive) - cand_phase;
+    start_fraction <= 4'd0 - cand_pfrac;
+  end
+
+  assign start_position  = {sample_number[7:0] + start_offset, start_fraction};
   assign start_bin_word  = {cand_bin[1] && cand_bin[0], cand_bin, 4'd0} + {{3{cand_bfrac[3]}}, cand_bfrac};
   assign start_frequency = {{5{start_bin_word[6]}}, start_bin_word, 8'd0};
   assign start_length    = cfg_payload_len + 8'd5;
@@ -430,8 +440,18 @@ module brx_channel_bank #(
     end
   end
 
+  // The take is decoded from the turn's word ahead of the word register, which gives the same value
+  // in every cycle and keeps the decode off the path through record_free into every channel's kind.
   assign record_free = !rec_wr_valid && !record_take;
-  assign record_take = (kind == KIND_REPORT) && !word[49];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_take <= 1'b0;
+    end else begin
+      record_take <= turn_valid && (turn_word[2:0] == KIND_REPORT) && !turn_word[49];
+    end
+  end
+
   assign arrival     = {sample_number, 4'd8} - {16'd0, word[43:40], word[39:28]}
                        - {27'd0, slot_moved || slot_start, 4'd0};
 

@@ -72,8 +72,9 @@ module brx_clock_mux #(
     end
   endgenerate
 
-  // Test mode runs everything from clk1 (core_clk)
-  sg13g2_mux2_1 u_test_mux (
+  // Test mode runs everything from clk1 (core_clk). The mux drives the root of a clock tree, so it
+  // is the stronger size.
+  sg13g2_mux2_2 u_test_mux (
     .A0 (switched),
     .A1 (clk1),
     .S  (test_mode),
