@@ -18,10 +18,13 @@ third pass, sign-off   GDS    -1.36 ns        -25.2 ns   -0.15 ns  0        2   
 fourth pass, sign-off  GDS    -0.489 ns       -1.7 ns    -0.32 ns  0        2        32.5k 57%   fourth_full_pass.rst
 fifth pass, hold 0.2   GRT    -1.593 ns       -212 ns    -0.83 ns  0        --       --    --    fifth_pass.rst
 fifth pass, hold 0.1   GRT    -4.894 ns       -320 ns    +0.10 ns  0        --       --    --    fifth_pass.rst
+sixth pass, first try  CTS    -1.064 ns       -23.6 ns   +0.09 ns  --       --       --    --    sixth_pass.rst
+sixth pass, 40 um grid GRT    -1.784 ns       -160 ns    -0.04 ns  0        --       --    --    sixth_pass.rst
+sixth pass, sign-off   GDS    -0.223 ns       -0.68 ns   -0.28 ns  0        2        32.6k 57%   sixth_pass.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
 On placed rows, hold is with ideal clocks before any hold repair; sign-off rows give sign-off's worst hold over
 every mode and corner, and rows stopped at global route give the flow's own figures there. Utilization here is the tool's own figure over the whole core; the
 project's measure, which leaves out the keep-out, is in the floorplan check.
 
-``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the fourth pass's.
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the sixth pass's.
