@@ -74,3 +74,28 @@ The worst VDD rail fell from 89.9% to 58.6%, but the worst VSS rail only fell fr
 came out at -0.51 ns against -0.27 ns. The variant ran with the first try's flow, so its timing after the tree
 (-1.78 ns at global route) cannot be compared. The pitch therefore stays at 80 um. In the sustained run the hot rails of
 both passes lie in one band about 140 um below the keep-out's south edge, and we have not yet found the cause.
+
+The ECO stage on this pass
+--------------------------
+
+``make eco`` ran in the working checkout on the sixth pass's routed database, with sign-off's own extraction. It
+added 37 cells, resized or moved 31, and routed 146 nets again. Its repair on those parasitics reached +0.064 ns
+before rerouting. We then ran the sign-off command on the ECO's layout and stopped it after the timing and
+electrical checks:
+
+- setup -0.128 ns, 3 endpoints, TNS -0.25 ns (from -0.223 ns), and scan-test hold unchanged at -0.277 ns;
+- u_ring0's A_DOUT[62] at 66.4 fF (from 68 fF), but a new slew miss of 1.718 ns at slow on u_cand's
+  A_BIST_ADDR[3] (limit 0.595 ns), on a net that the ECO routed again.
+
+The ECO is therefore still outside the sign-off path. The new slew miss is its next problem to read.
+
+From a clean checkout
+---------------------
+
+``make signoff`` ran in a fresh clone of commit 57ef240 beside the working checkout, with an empty build folder
+and 6 threads. It repeated the working checkout's flow figure for figure (+0.037 ns after the tree, -0.239 ns
+after the rebuffer runs at global route). The sign-off command with ``--record`` ended ``SIGNOFF OPEN``, with 24
+checks passed (``lock`` included) and the same figures as above: setup -0.22274 ns, scan-test hold -0.27513 ns,
+u_ring0's A_DOUT[62] at 68 fF, 168.65 ps on two clock pins, the two global densities, and the bond pads. Every
+failure is on the pending list. ``runs/signoff.csv`` is that run's record. The synthesis to GDS took 93 minutes
+and the sign-off command 49 minutes, both while other runs shared the machine.
