@@ -97,5 +97,5 @@ and 6 threads. It repeated the working checkout's flow figure for figure (+0.037
 after the rebuffer runs at global route). The sign-off command with ``--record`` ended ``SIGNOFF OPEN``, with 24
 checks passed (``lock`` included) and the same figures as above: setup -0.22274 ns, scan-test hold -0.27513 ns,
 u_ring0's A_DOUT[62] at 68 fF, 168.65 ps on two clock pins, the two global densities, and the bond pads. Every
-failure is on the pending list. ``runs/signoff.csv`` is that run's record. The synthesis to GDS took 93 minutes
-and the sign-off command 49 minutes, both while other runs shared the machine.
+failure is on the pending list. ``runs/signoff.csv`` is that run's record. Synthesis to GDS took about 90 minutes
+and the sign-off command about 55, both while other runs shared the machine.
