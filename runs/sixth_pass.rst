@@ -99,3 +99,8 @@ checks passed (``lock`` included) and the same figures as above: setup -0.22274 
 u_ring0's A_DOUT[62] at 68 fF, 168.65 ps on two clock pins, the two global densities, and the bond pads. Every
 failure is on the pending list. ``runs/signoff.csv`` is that run's record. Synthesis to GDS took about 90 minutes
 and the sign-off command about 55, both while other runs shared the machine.
+
+The project's own scripts then ran in the same clone with ``-k``. The sustained current-density check failed on
+the VDD rail at 71.2% (drops 5.67 and 6.44 mV pass), as in the working checkout. The BIST run (36.5%, 4.24 and
+4.91 mV), clock slew, four-state and scan shift passed. ``make signoff`` therefore exited with an error, as its
+rule requires when an own script fails.
