@@ -204,10 +204,15 @@ $(ACTIVITY)/obj/activity_sim: scripts/activity.sh scripts/activity.vlt scripts/a
 $(ACTIVITY)/%.saif: $(ACTIVITY)/obj/activity_sim $(FINAL).v scripts/saif_flatten.py $(wildcard tests/cases/*/*/*.hex)
 	scripts/activity.sh run $* $(FINAL).v $@
 
-# One corner is loaded in each session.
+# One corner is loaded in each session, with sign-off's extraction of that corner.
+SLEW_SPEF_DIR ?= build/signoff_full/parasitics
+SLEW_SPEF_slow = slow_1p08V_125C
+SLEW_SPEF_typ = typ_1p20V_25C
+SLEW_SPEF_fast = fast_1p32V_m40C
 clock-slew: $(FINAL).odb
 	@status=0; for mode in $(SLEW_MODES); do for corner in $(SLEW_CORNERS); do \
-	  SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_ODB=$(FINAL).odb \
+	  case $$corner in slow) spef=$(SLEW_SPEF_slow);; typ) spef=$(SLEW_SPEF_typ);; fast) spef=$(SLEW_SPEF_fast);; esac; \
+	  SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_ODB=$(FINAL).odb SLEW_SPEF=$(SLEW_SPEF_DIR)/$$spef.spef \
 	    $(OWN_OPENROAD) scripts/clock_slew.tcl || status=1; \
 	done; done; exit $$status
 

@@ -4,6 +4,10 @@ create_clock -name core_clk -period 50.0 [get_ports core_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# CLOCK-PATH TRANSITION
+# 0.23 ns at slow stands for the 150 ps bar on clock pins at typical (Timing budgets).
+set_max_transition -clock_path 0.23 [all_clocks]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

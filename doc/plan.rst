@@ -578,6 +578,13 @@ macro                   clock to DOUT    left for wire, skew and setup after 5% 
 So every DOUT goes straight into the wrapper's capture register, which is placed at the macro's pins, and the
 clock slew at the macros is kept low.
 
+Clock pins are held to 150 ps of transition at the typical corner. The SDC of every mode states the same bar at
+the slow corner, as a clock-path transition limit of 0.23 ns on every clock. That is 150 ps times 1.54, the lowest
+ratio of slow to typical output transition in the tables of the clock buffers, the clock gate and the test clock
+multiplexer, taken at loads above a tenth of each table's range. A pin within 0.23 ns at slow is then within
+150 ps at typical. The limit binds every pin of the clock network, from the clock pads' core-side outputs to the
+register and macro clock pins.
+
 The port budgets are the specification's: sample inputs 5 to 60 ns after smp_clk at the pin, host inputs 2 to 9 ns
 and host outputs 0 to 8 ns about host_clk at the pin. The board is taken as a 5 pF load on each output and a
 0.5 ns transition on each input. Each clock crossing is bounded to one core_clk period with set_max_delay

@@ -92,6 +92,10 @@ export CTS_BUF_DISTANCE = 100
 # A leaf clock net whose sinks span more than this (um, half perimeter) is split in two
 export CLOCK_LEAF_SPAN = 400
 export MAX_FANOUT = 8
+# Clock-path slew: the specification's limit is 0.23 ns at slow. The tree is repaired on placement
+# parasitics to a tighter target, for the wire that routing adds.
+export CLOCK_SLEW_TARGET = 0.18
+export CLOCK_SLEW_BUFFER = sg13g2_buf_16
 export SPLIT_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off read setup 0.6 ns worse than the flow's own extraction on the third pass, mostly on

@@ -347,6 +347,127 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK-PATH SLEW
+# The specification holds every clock-tree pin to its clock-path transition limit at slow (0.23 ns,
+# set_max_transition -clock_path in each mode's SDC), which the timer's own slew checks and
+# repair_clock_nets leave out. Nets are repaired here to CLOCK_SLEW_TARGET on placement
+# parasitics. A net behind a pad, multiplexer or gate gets a strong buffer beside its driver,
+# so that the long wire hangs on the buffer. A buffered net is cut at its widest gap into two
+# groups, each behind a copy of its driver at the group's centre. Port nets carry the board's
+# transition and are left out.
+proc slow_clock_nets {target} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $target} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+      dict set nets $name $slew
+    }
+  }
+  return $nets
+}
+
+proc hang_loads {net loads master x y} {
+  set block [ord::get_db_block]
+  set index [incr ::split_index]
+  set buffer [odb::dbInst_create $block $master "clock_slew_buf_$index"]
+  set branch [odb::dbNet_create $block "clock_slew_net_$index"]
+  $branch setSigType CLOCK
+  lassign [buffer_pins $buffer] buffer_in buffer_out
+  $buffer_in connect $net
+  $buffer_out connect $branch
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc repair_clock_slew {name slew} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return
+  }
+  set cell [$driver getInst]
+  if {![is_buffer $cell] || [llength $loads] < 2} {
+    set box [$driver getBBox]
+    hang_loads $net $loads [[ord::get_db] findMaster $::env(CLOCK_SLEW_BUFFER)] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    puts [format "Clock net %s: %.3f ns, %d loads behind a buffer beside %s" $name $slew [llength $loads] [$cell getName]]
+    return
+  }
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $keyed]} {incr index} {
+    set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  foreach group [list [lrange $keyed 0 [expr {$cut - 1}]] [lrange $keyed $cut end]] {
+    set members [lmap entry $group {lindex $entry 1}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    hang_loads $net $members [$cell getMaster] [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  }
+  puts [format "Clock net %s: %.3f ns, %d loads cut into %d and %d" $name $slew [llength $loads] $cut \
+    [expr {[llength $loads] - $cut}]]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set slow_nets [slow_clock_nets $::env(CLOCK_SLEW_TARGET)]
+  puts "Clock-path slew, round $round: [dict size $slow_nets] nets over $::env(CLOCK_SLEW_TARGET) ns"
+  if {[dict size $slow_nets] == 0} {
+    break
+  }
+  dict for {name slew} $slow_nets {
+    repair_clock_slew $name $slew
+  }
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # The SDC is read again with the tree in place, so that port budgets count from the
 # registers' mean clock arrival.

@@ -152,12 +152,12 @@ set report [open $out_dir/$mode.$corner.txt]
 puts [read $report]
 close $report
 
+if {[dict size $limits] == 0} {
+  puts "CLOCK_SLEW $mode $corner: FAIL (no clock-path transition limit in [file tail $sdc_file])"
+  exit 1
+}
 if {[llength $over] > 0} {
   puts "CLOCK_SLEW $mode $corner: FAIL ([llength $over] pins over the clock-path transition limit)"
   exit 1
 }
-if {[dict size $limits] == 0} {
-  puts "CLOCK_SLEW $mode $corner: PASS (no clock-path transition limit in [file tail $sdc_file])"
-} else {
-  puts "CLOCK_SLEW $mode $corner: PASS"
-}
+puts "CLOCK_SLEW $mode $corner: PASS"

@@ -6,7 +6,6 @@ cells = 64000
 ir_drop_pct = 1.6
 
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -56,3 +55,7 @@ max = 17
 [[goal]]
 figure = "bench_decode_cycles"
 max = 4096
+
+[[goal]]
+figure = "die_area_um2"
+max = 6996100
