@@ -627,4 +627,12 @@ Changes after the freeze, each with its reason:
 - ``brx_clock_mux`` uses the kit's double-strength multiplexer for the test clock selection. Reason: in the fourth
   pass the single-strength cell drove the host clock tree's root with a 0.76 ns edge at slow, which made the
   scan-test hold of the tester's inputs drift by 0.6 ns after the hold stage.
+- ``brx_channel`` no longer takes the decoder request or the record slot into its kind. A finished channel at the
+  head of the done queue, and a channel with its record pending, show REPORT with the fields of both outcomes in
+  a read word widened from 50 to 66 bits, and ``brx_channel_bank`` settles the kind after its word register from
+  the request and the slot as they stood at the turn. The channel also decodes its kind from a one-hot copy of
+  its step. Reason: five of the sixth pass's six failing setup endpoints (-0.223 to -0.055 ns), the bank's read
+  word and record take, at the end of paths from the step, the decoder request and the record slot through
+  every channel's kind and the turn multiplexer. The settled kind, the take and the request equal the old ones
+  in every cycle, and the bench gives the same report lines.
 

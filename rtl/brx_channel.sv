@@ -10,7 +10,7 @@ module brx_channel (
 
   // Turn of this channel, and the word that the bank reads at the turn
   input  logic        turn,
-  output logic [49:0] read_word,
+  output logic [65:0] read_word,
 
   // Chip looked up for the turn, valid in the next cycle
   input  logic        chip,
@@ -21,7 +21,6 @@ module brx_channel (
   input  logic        release_channel,
   input  logic [3:0]  finish_count,
   input  logic        forget_fields,
-  input  logic        request_search,
   input  logic [3:0]  request_head_next,
 
   // Start values for an allocation
@@ -74,6 +73,7 @@ module brx_channel (
   // REGISTERS
   logic [2:0]         state;
   logic [3:0]         step;               // turns since the last unit ended, 8 when no jobs are due
+  logic [8:0]         step_hot;           // one-hot copy of step
   logic               clear;              // next sample starts a new sum
   logic               primed;             // a reference prompt sum is held
   logic               dot_negative;
@@ -401,14 +401,15 @@ module brx_channel (
   end
 
   // CONTROL
-  logic record_read;
+  logic record_wanted;
 
-  assign record_read = (state == DATA) && record_pending && record_free;
+  assign record_wanted = (state == DATA) && record_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state             <= IDLE;
       step              <= 4'd8;
+      step_hot          <= 9'h100;
       clear             <= 1'b0;
       primed            <= 1'b0;
       dot_negative      <= 1'b0;
@@ -439,6 +440,7 @@ module brx_channel (
         fields_valid      <= 1'b1;
         state             <= HEADER;
         step              <= 4'd8;
+        step_hot          <= 9'h100;
         clear             <= 1'b1;
         primed            <= 1'b0;
         record_pending    <= 1'b0;
@@ -451,11 +453,14 @@ module brx_channel (
 
       if (active) begin
         if (unit_jobs) begin
-          step <= 4'd0;
+          step     <= 4'd0;
+          step_hot <= 9'h001;
         end else if (unit_end || (step == 4'd8) || (step == 4'd7)) begin
-          step <= 4'd8;
+          step     <= 4'd8;
+          step_hot <= 9'h100;
         end else begin
-          step <= step + 4'd1;
+          step     <= step + 4'd1;
+          step_hot <= {step_hot[7:0], 1'b0};
         end
         if (data_start) begin
           state             <= DATA;
@@ -471,7 +476,7 @@ module brx_channel (
             state <= DONE;
           end
         end
-        if (kind == KIND_REPORT) begin
+        if ((kind == KIND_REPORT) && record_free) begin
           record_pending <= 1'b0;
         end
       end
@@ -518,23 +523,26 @@ module brx_channel (
 
   // READ WORD
   // The bank reads the word only at this channel's turn, so the kind leaves the turn out: that keeps the
-  // turn decode off the path through the bank's word multiplexer.
+  // turn decode off the path through the bank's word multiplexer. The kind takes no input from the
+  // bank either. A finished channel at the head of the done queue, and a channel with its record
+  // pending, show REPORT with the fields of both outcomes, and the bank turns the word into DONE or
+  // TRACK when no request or record can be taken at the turn.
   always_comb begin
     if (state == IDLE) begin
       kind = KIND_FREE;
     end else if (state == DONE) begin
-      kind = (request_search && head_match) ? KIND_REPORT : KIND_DONE;
-    end else if (tracking && (step == 4'd0)) begin
+      kind = head_match ? KIND_REPORT : KIND_DONE;
+    end else if (tracking && step_hot[0]) begin
       kind = KIND_NORM;
-    end else if ((header_phase || data_phase) && (step == 4'd1)) begin
+    end else if ((header_phase || data_phase) && step_hot[1]) begin
       kind = KIND_PRODUCT;
-    end else if (header_phase && (step == 4'd5)) begin
+    end else if (header_phase && step_hot[5]) begin
       kind = KIND_PRODUCT;
-    end else if ((header_phase || data_phase) && (step == 4'd3)) begin
+    end else if ((header_phase || data_phase) && step_hot[3]) begin
       kind = KIND_SUM;
-    end else if (header_phase && (step == 4'd7)) begin
+    end else if (header_phase && step_hot[7]) begin
       kind = KIND_FREQ;
-    end else if (record_read) begin
+    end else if (record_wanted) begin
       kind = KIND_REPORT;
     end else begin
       kind = KIND_TRACK;
@@ -564,18 +572,15 @@ module brx_channel (
       KIND_FREE: begin
         read_word[34] = fields_valid;
       end
-      KIND_DONE: begin
-        read_word[37:34] = stamp;
-      end
-      KIND_REPORT: begin
+      KIND_DONE, KIND_REPORT: begin
         if (state == DONE) begin
-          read_word[19:12] = length;
-          read_word[27:20] = peak;
+          read_word[37:34] = stamp;
           read_word[49]    = 1'b1;
+          read_word[57:50] = length;
+          read_word[65:58] = peak;
         end else begin
-          read_word[27:12] = frequency[19:4];
-          read_word[39:28] = position;
-          read_word[43:40] = header_len;
+          read_word[45:34] = position;
+          read_word[65:50] = frequency[19:4];
         end
       end
       KIND_NORM: begin

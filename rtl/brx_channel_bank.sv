@@ -83,7 +83,7 @@ module brx_channel_bank #(
   assign turn_late    = (turn_channel == 4'd15) && slot_start;
 
   // CHANNELS
-  logic [49:0]             read_words [16];
+  logic [65:0]             read_words [16];
   logic [NUM_CHANNELS-1:0] busy;
   logic [1:0]              bank_use [NUM_CHANNELS];
   logic                    chip;
@@ -124,7 +124,6 @@ module brx_channel_bank #(
       .release_channel       (release_now),
       .finish_count          (finish_count),
       .forget_fields         (forget),
-      .request_search        (!dec_req_valid),
       .request_head_next     (head_next),
       .start_beam            (cand_data[47]),
       .start_bank            (cand_data[46]),
@@ -160,16 +159,18 @@ module brx_channel_bank #(
   // READ WORD OF THE TURN
   // The word is registered, so everything that the bank and the loop filter do with it happens in
   // the cycle after the turn
-  logic [49:0] turn_word;
-  logic [49:0] word;
+  logic [65:0] turn_word;
+  logic [65:0] word;
   logic        word_valid;
   logic [3:0]  word_channel;
+  logic        word_request_search;   // no decoder request was out at the turn
+  logic        word_record_free;      // the record slot was free at the turn
   logic [2:0]  kind;
   logic [7:0]  word_time;
   logic [3:0]  word_header_len;
 
   always_comb begin
-    logic [49:0] level1 [4];
+    logic [65:0] level1 [4];
     for (int index = 0; index < 4; index++) begin
       level1[index] = read_words[4 * index + 32'(turn_channel[1:0])];
     end
@@ -185,11 +186,27 @@ module brx_channel_bank #(
   end
 
   always_ff @(posedge clk) begin
-    word         <= turn_word;
-    word_channel <= turn_channel;
+    word                <= turn_word;
+    word_channel        <= turn_channel;
+    word_request_search <= !dec_req_valid;
+    word_record_free    <= record_free;
   end
 
-  assign kind            = word_valid ? word[2:0] : KIND_FREE;
+  // A channel shows REPORT whenever it could report, and the kind is settled here: a finished channel
+  // (bit 49) whose request could not go out counts as DONE, and a record that could not be taken as
+  // TRACK. The word holds the fields of both outcomes.
+  always_comb begin
+    if (!word_valid) begin
+      kind = KIND_FREE;
+    end else if ((word[2:0] == KIND_REPORT) && word[49] && !word_request_search) begin
+      kind = KIND_DONE;
+    end else if ((word[2:0] == KIND_REPORT) && !word[49] && !word_record_free) begin
+      kind = KIND_TRACK;
+    end else begin
+      kind = word[2:0];
+    end
+  end
+
   assign word_time       = word[29:22];
   assign word_header_len = word[33:30];
 
@@ -441,18 +458,18 @@ module brx_channel_bank #(
   end
 
   // The take is decoded from the turn's word ahead of the word register, which gives the same value
-  // in every cycle and keeps the decode off the path through record_free into every channel's kind.
+  // in every cycle.
   assign record_free = !rec_wr_valid && !record_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_take <= 1'b0;
     end else begin
-      record_take <= turn_valid && (turn_word[2:0] == KIND_REPORT) && !turn_word[49];
+      record_take <= turn_valid && (turn_word[2:0] == KIND_REPORT) && !turn_word[49] && record_free;
     end
   end
 
-  assign arrival     = {sample_number, 4'd8} - {16'd0, word[43:40], word[39:28]}
+  assign arrival     = {sample_number, 4'd8} - {16'd0, word[33:30], word[45:34]}
                        - {27'd0, slot_moved || slot_start, 4'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -471,7 +488,7 @@ module brx_channel_bank #(
 
   always_ff @(posedge record_clk) begin
     rec_wr_channel <= word_channel;
-    rec_wr_data    <= {arrival, word[27:12]};
+    rec_wr_data    <= {arrival, word[65:50]};
   end
 
   // DONE QUEUE
@@ -508,8 +525,8 @@ module brx_channel_bank #(
 
   always_ff @(posedge request_clk) begin
     dec_req_channel <= word_channel;
-    dec_req_len     <= word[19:12] - 8'd5;
-    dec_req_info    <= {word[11], word[10], word[27:20]};
+    dec_req_len     <= word[57:50] - 8'd5;
+    dec_req_info    <= {word[11], word[10], word[65:58]};
   end
 
   // RELEASE
