@@ -1,0 +1,320 @@
+Ngauruhoe-BRX integration notes
+===============================
+
+``brx_chip`` is a complete die in IHP SG13G2, 2,645 um square, with seal ring, fill and 71 pad sites around a
+1,885 um core. The core holds the receiver bank with nine SRAM macros and 32,592 logic cells, and runs at
+138.72 MHz. It takes two beams of samples with their forwarded clock from a down-converter and talks to a host
+over a byte-wide link. A receiver card carries several chips, one per pair of inbound beams.
+
+We give here what the package and card designers need from the block. Figures come from the sixth pass, built by
+``make signoff`` from a clean checkout of commit 57ef240, unless another source is named. That run ended
+``SIGNOFF OPEN``, so the chip is not signed off, and its misses are listed under Open items. Pins, packets and
+registers are specified in the Ngauruhoe-BRX interface note.
+
+Pads
+----
+
+The signal pads are 3.3 V kit cells. Inputs use sg13g2_IOPadIn and the ten outputs use sg13g2_IOPadOut16mA.
+Signal and supply pads have a 70 um bond pad on TopMetal2, and the four reserved pads have none.
+
+=================================== ===== ================================= ====================================
+pins                                pads  side                              pad cell
+=================================== ===== ================================= ====================================
+b0_i[5:0], b0_q[5:0]                12    west                              sg13g2_IOPadIn
+b1_i[5:0], b1_q[5:0]                12    north                             sg13g2_IOPadIn
+smp_clk, core_clk, host_clk         3     north                             sg13g2_IOPadIn
+core_rst_n                          1     north                             sg13g2_IOPadIn
+hi_data[7:0], hi_valid              9     east                              sg13g2_IOPadIn
+hi_ready                            1     east                              sg13g2_IOPadOut16mA
+host_rst_n, test_mode, scan_en      3     east                              sg13g2_IOPadIn
+ho_data[7:0], ho_valid              9     south                             sg13g2_IOPadOut16mA
+ho_ready                            1     south                             sg13g2_IOPadIn
+VDD (core)                          5     west 1, north 1, east 2, south 1  sg13g2_IOPadVdd
+VSS (core)                          5     west 1, north 1, east 1, south 2  sg13g2_IOPadVss
+IOVDD and IOVSS                     3+3   one pair each west, east, south   sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+reserved                            4     west 2, south 2                   sg13g2_IOPadAnalog
+=================================== ===== ================================= ====================================
+
+The ring order below is the one the floorplan script places. West and east sides are listed from south to north,
+north and south sides from west to east. Each instance is named after its pin (``u_pad_b0_i_3`` carries
+``b0_i[3]``).
+
+===== =================================================================================================
+side  order
+===== =================================================================================================
+west  u_pad_reserved_west_0, u_pad_reserved_west_1, u_pad_vss_west_0, u_pad_vdd_west_0,
+      u_pad_b0_i_0 to u_pad_b0_i_5, u_pad_iovdd_west_0, u_pad_iovss_west_0, u_pad_b0_q_0 to u_pad_b0_q_5
+north u_pad_b1_i_0 to u_pad_b1_i_2, u_pad_vdd_north_0, u_pad_b1_i_3 to u_pad_b1_i_5, u_pad_smp_clk,
+      u_pad_core_clk, u_pad_host_clk, u_pad_core_rst_n, u_pad_b1_q_0 to u_pad_b1_q_2, u_pad_vss_north_0,
+      u_pad_b1_q_3 to u_pad_b1_q_5
+east  u_pad_hi_valid, u_pad_hi_ready, u_pad_vdd_east_0, u_pad_hi_data_0 to u_pad_hi_data_7,
+      u_pad_vss_east_0, u_pad_iovdd_east_0, u_pad_iovss_east_0, u_pad_vdd_east_1, u_pad_host_rst_n,
+      u_pad_test_mode, u_pad_scan_en
+south u_pad_reserved_south_0, u_pad_reserved_south_1, u_pad_vdd_south_0, u_pad_vss_south_0,
+      u_pad_ho_valid, u_pad_ho_ready, u_pad_ho_data_0 to u_pad_ho_data_3, u_pad_iovdd_south_0,
+      u_pad_iovss_south_0, u_pad_ho_data_4 to u_pad_ho_data_6, u_pad_vss_south_1, u_pad_ho_data_7
+===== =================================================================================================
+
+Pads are spread evenly between the corner cells of each side, about 116 um apart (122 um on the south side). The
+final pad map, with pad and bond pad coordinates and nets, is generated from the routed database and is in the
+package. It takes precedence over the order above if the two ever differ.
+
+Clocks and board timing
+-----------------------
+
+The three clocks are asynchronous to each other. Each enters through an input pad in the middle of the north side.
+
+========= ======================== ============================= ===========================================
+clock     frequency                source                        use
+========= ======================== ============================= ===========================================
+core_clk  138.72 MHz (7.2087 ns)   card oscillator               everything in the core
+smp_clk   8.16 MHz (122.549 ns)    forwarded by the              sample capture, write side of the sample
+                                   down-converter                FIFO
+host_clk  50 MHz (20 ns)           host                          both link directions at the pins
+========= ======================== ============================= ===========================================
+
+core_clk is nominally 17 times smp_clk, but no phase relation is needed, because the samples cross through a FIFO.
+The core handles each sample pair in a slot of 16 cycles, and at 17 times the sample rate one cycle in 17 is
+spare. If core_clk falls below 16 times smp_clk (130.56 MHz), samples are lost and counted in OVERRUNS.
+
+The down-converter launches each sample on a rising edge of smp_clk, and the chip captures it on the next rising
+edge. At the pins a sample may change from 5 ns to 60 ns after the launching edge, and must then be stable until
+5 ns after the next edge (127.5 ns).
+
+``core_rst_n`` is asserted asynchronously and must be released 5 to 60 ns after a rising edge of smp_clk, like a
+sample. Sample number 0 is the pair captured on the first rising edge at which the pin is sampled high. The chips
+of one card therefore number their samples alike if smp_clk and core_rst_n reach every chip with the release inside
+that window. The release also enters the core_clk and host_clk domains through reset synchronizers, bounded to
+60 ns plus one core_clk period. ``host_rst_n`` is asynchronous in both directions. The minimum low times, with
+every clock running, are 1 us for core_rst_n and 200 ns for host_rst_n. ``test_mode`` and ``scan_en`` are held low
+in operation.
+
+The SDC assumes a 0.5 ns transition on every input and a 5 pF load on every output. Board timing at the pins, with
+the sixth pass sign-off in the func mode:
+
+================================ ====================================== ============================================
+pins                             requirement at the pins                sign-off, sixth pass
+================================ ====================================== ============================================
+b0_i, b0_q, b1_i, b1_q           change 5 to 60 ns after the smp_clk    setup slack 60.13 ns (slow), hold slack
+                                 rise                                   4.92 ns (fast)
+core_rst_n, release              5 to 60 ns after the smp_clk rise      recovery slack 61.22 ns (slow) and removal
+                                                                        slack 5.12 ns (fast) at the smp_clk
+                                                                        register, 3.83 ns (slow) within the bound
+                                                                        into the synchronizers
+hi_data[7:0], hi_valid, ho_ready at most 9 ns after the host_clk rise,  setup slack 7.76 ns (slow, ho_ready), hold
+                                 held at least 2 ns after it            slack 1.32 ns (slow, hi_data[3])
+hi_ready, ho_data[7:0], ho_valid valid at most 12 ns after the host_clk setup slack 4.71 ns (slow, ho_data[5]), hold
+                                 rise into 5 pF, held 0 ns              slack 2.18 ns (fast, ho_data[4])
+================================ ====================================== ============================================
+
+The host outputs come from flip-flops, with ho_data through the scan output multiplexers. The corners are slow
+(1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), with I/O supplies of 3.0, 3.3 and 3.6 V.
+
+Board load on the outputs
+-------------------------
+
+The output timing assumes 5 pF on each of hi_ready, ho_data[7:0] and ho_valid. The pad's Liberty gives a
+max_capacitance of 2.095 pF at slow, which the sign-off configuration excuses for these ten pins. The sign-off holds
+their load to the range of the pad's delay tables instead and does not judge their slew. We keep 5 pF on the
+following figures.
+
+The delay and transition tables of sg13g2_IOPadOut16mA in the kit's slow I/O Liberty
+(sg13g2_io_slow_1p08V_3p0V_125C) are indexed by input transition at ``c2p`` from 0.02 to 2.5 ns and by load from
+1 to 15 pF. The 5 pF load lies between the 3 pF and 7 pF points, so the figures are interpolated and nothing is
+extrapolated. ``scripts/pad_load.py`` reads the Liberty from the PDK and prints them, with ``--slew 0.156`` for the
+row of the ho_data[5] driver:
+
+===================================================== =========== ===========
+slow, 5 pF                                            rise        fall
+===================================================== =========== ===========
+delay, c2p transition 0.02 ns                         3.376 ns    3.252 ns
+delay, c2p transition 0.156 ns (driver of ho_data[5]) 3.425 ns    3.252 ns
+delay, c2p transition 2.5 ns (end of the table)       4.635 ns    3.404 ns
+transition at the pad, 10 to 90%                      2.084 ns    2.024 ns
+===================================================== =========== ===========
+
+The 2.095 pF limit is the load at which the falling edge reaches the library's default maximum transition of
+1.2 ns (the script finds 2.100 pF). It is an edge-rate limit, not the end of the characterized range. The cost of
+5 pF is a slower edge, and the host receiver must accept a 2.1 ns edge at slow.
+
+The worst host output in the sixth pass sign-off (func, slow) is ho_data[5]:
+
+===================================================================== ======== =========
+step                                                                  delay    time
+===================================================================== ======== =========
+host_clk rise at the pin                                                       0.000 ns
+clock pad and host_clk tree, through the test clock multiplexer       2.118 ns 2.118 ns
+clock to Q, u_core.u_host_tx.ho_data[5]                               0.406 ns 2.524 ns
+scan output multiplexer and two wire buffers                          0.884 ns 3.408 ns
+wire into c2p and pad into 5 pF, with the 5% late derate              3.684 ns 7.092 ns
+required (20 ns period less 8 ns output delay and 0.2 ns uncertainty)          11.800 ns
+slack                                                                          4.708 ns
+===================================================================== ======== =========
+
+The Liberty figure at the driver's 0.156 ns transition, derated by 5%, is 3.596 ns. The remaining 0.088 ns of
+the reported 3.684 ns is the wire into ``c2p`` and the slower edge there. Even at the slowest input transition of
+the table (4.635 ns, 4.867 ns derated) the output would be valid by about 8.4 ns, wire included, well inside 12 ns.
+The other nine outputs are valid 6.64 to 6.89 ns after the clock edge in the same report. At typical the worst
+setup slack is 7.47 ns, and at fast the hold slack is 2.18 ns against the zero minimum output delay.
+
+The tables would carry the 12 ns budget up to their 15 pF end (5.13 ns at the driver's transition), so the board
+load is bounded by the edge rate the host accepts, not by the output budget. The 30 mA pad does not help. At 5 pF
+it is no faster (3.51 ns rise at the smallest input transition), and its limit of 2.63 pF is also below 5 pF.
+
+At 5 pF each output draws 0.38 mA from IOVDD on average when it changes once per host_clk cycle (25 MHz toggle
+at 3.0 V), and about 6 mA during an edge at slow and 15 mA at fast. The ten outputs switching together draw
+about 150 mA at fast for about 1 ns, shared by the three IOVDD pads on a rising edge and the three IOVSS pads on a
+falling one. These are estimates from the Liberty tables, not the result of a run.
+
+Supplies
+--------
+
+The core supply pads feed a core ring of VDD (outer) and VSS (inner), 20 um wide, on TopMetal1 on the west and east
+sides and on TopMetal2 on the north and south. Each pad joins the ring through a strap of its own. The table gives
+each pad's current from the project's IR script on the sixth pass, at 1.25 times the power of the sustained run (the
+specification's peak load) and of the memory BIST run. Power is taken at the typical corner from the run's switching
+activity.
+
+===================== ====== ========================= =========================
+pad                   side   sustained run, 97.2 mW    BIST run, 77.4 mW
+===================== ====== ========================= =========================
+u_pad_vdd_west_0      west   16.0 mA                   13.3 mA
+u_pad_vdd_north_0     north  21.4 mA                   16.9 mA
+u_pad_vdd_east_0      east   15.2 mA                   13.1 mA
+u_pad_vdd_east_1      east   22.2 mA                   16.2 mA
+u_pad_vdd_south_0     south  11.4 mA                   10.3 mA
+VDD total                    86.2 mA                   69.8 mA
+u_pad_vss_west_0      west   12.1 mA                   10.3 mA
+u_pad_vss_north_0     north  27.2 mA                   20.6 mA
+u_pad_vss_east_0      east   14.3 mA                   10.8 mA
+u_pad_vss_south_0     south  16.8 mA                   14.6 mA
+u_pad_vss_south_1     south  15.9 mA                   13.7 mA
+VSS total                    86.3 mA                   70.0 mA
+===================== ====== ========================= =========================
+
+These are static currents, averaged over each run and scaled by 1.25. They do not include the current drawn within
+a clock cycle. At these currents the drops are 5.67 mV (VDD) and 6.44 mV (VSS) in the sustained run and 4.24 mV
+and 4.91 mV in the BIST run, against 24 mV per rail. The sign-off command's power analysis of the sustained run
+gives 101.05 mW at typical. Of that, its typical-only model of the four unconnected reserved pads takes 32.96 mW
+(8.24 mW each), so the core's share is about 68 mW. The command's static drop, with the pads' current left out, is
+3.64 mV (VDD) and 4.62 mV (VSS).
+
+IOVDD and IOVSS feed only the pad ring, and neither run analyses them. Their load is the output switching estimated
+in the previous section.
+
+Keep-out and reserved pads
+--------------------------
+
+A 300 x 300 um keep-out at the southwest corner of the core is held for the analog team's process and temperature
+monitor. In die coordinates it spans 380 um to 680 um on both axes. It has no rows, a hard placement blockage and a
+routing obstruction on every metal and via layer, and the core straps stop at its edge. The GDS has nothing in it,
+and the seal ring script keeps the fill out of it.
+
+Four sg13g2_IOPadAnalog cells are held for the monitor, two at each side of the corner:
+
+======================== ====== ====================================
+pad                      side   place of the 80 um cell
+======================== ====== ====================================
+u_pad_reserved_west_0    west   y from 336 um to 416 um
+u_pad_reserved_west_1    west   y from 447 um to 527 um
+u_pad_reserved_south_0   south  x from 339 um to 419 um
+u_pad_reserved_south_1   south  x from 457 um to 537 um
+======================== ====== ====================================
+
+Their pins have no net in the chip, and the flow removes their bond pads, because a bond pad on a pin without a
+net reads as a short in LVS. The monitor's integration adds the bond pads and the wires from the pads into the
+keep-out. The core ring lies between the keep-out and these pads, on TopMetal1 along the west side and TopMetal2
+along the south, so those wires must pass under it on Metal5 or below. A VSS and a VDD pad sit next to the reserved
+pads on each side.
+
+Test
+----
+
+Scan test uses the host data pins. With ``test_mode`` at 1 every flip-flop is clocked from core_clk, the reset
+synchronizers pass ``core_rst_n`` straight through, and ``ho_data[7:0]`` carry the chain outputs. With ``scan_en``
+also at 1 the chains shift. Capture is the same with ``scan_en`` at 0.
+
+============================ ==========================================================================
+item                         value (sixth pass netlist)
+============================ ==========================================================================
+chains                       8, each of 1,208 flip-flops (9,664 in all)
+scan input and output        chain n from hi_data[n] to ho_data[n]
+lockup latches               6 (4 in chain 0, 2 in chain 5), transparent while the clock is low
+shift and capture clock      core_clk, up to 20 MHz (50 ns)
+one full load                1,208 shift cycles, 60.4 us at 20 MHz
+tester timing in the SDC     inputs 2 to 20 ns after the core_clk rise, outputs sampled 20 ns before
+                             the next rise, 5 pF on the outputs
+============================ ==========================================================================
+
+The project's scan shift simulation of the sixth pass netlist passed every chain at its full length. The sign-off
+meets setup in shift and capture with 20.7 ns of slack, but scan-in hold misses by 0.275 ns at slow (see Open
+items).
+
+Memory BIST runs in the functional mode and is started by a BIST packet on the host link (TYPE 0x03, one FLAGS
+byte). It tests the nine macros at speed, three at a time, and takes about 60 us. The chip answers with a BIST
+report of RESULT, BIST_FAIL0 and BIST_FAIL1, and the same status stays readable in registers 0x21 to 0x23. The
+interface note (section Memory BIST) gives the bit of each macro and the self-test setting, which makes every macro
+fail on a good chip. The BIST runs of the bench passed on the final netlist from four start states in the sixth
+pass.
+
+Estimates
+---------
+
+The following figures rest on models rather than on full sign-off data, and we treat them as estimates:
+
+- SRAM timing uses the kit's generated Liberty views of the three macros. Their fast view is characterized at
+  -55 C, against -40 C for the standard cells and pads. DRC and LVS see the macros as black boxes.
+- Power, pad currents and IR drop are taken at the typical corner only, SRAM power included, from a simulation
+  without cell delays, so glitch power is left out.
+- The reserved pads have a typical timing view only. Sign-off derates them by 10% each way, and its power analysis
+  gives them 32.96 mW that the chip does not draw.
+- The kit's extraction rules are nominal. Sign-off takes the slow and fast parasitics as 1.12 and 0.88 times the
+  nominal capacitance.
+- The IOVDD currents above come from the pad's Liberty tables. No run analyses the I/O supplies.
+- The straps at 40 um pitch were judged on a vectorless current-density trial in the sixth pass. That trial was
+  not taken, and none of its figures is used here.
+
+Open items
+----------
+
+Each item stands in the sign-off pending list with its sixth pass figure.
+
+========================== ============================================== ==========================================
+item                       sixth pass                                     effect at integration
+========================== ============================================== ==========================================
+setup, func and bist       -0.223 ns at slow, 6 endpoints, TNS -0.68 ns,  at slow the worst path passes at a period
+                           from a channel's loop registers into the       0.223 ns longer (134.6 MHz), still above
+                           bank's read word                               16 times smp_clk
+scan-test hold             -0.275 ns at slow, 10 endpoints, from hi_data  the tester must hold hi_data 2.28 ns after
+                           into scan-in pins of u_matched_filter_b1       the core_clk rise, against 2 ns in the SDC
+SRAM output load           u_ring0 A_DOUT[62] drives 68 fF against 64 fF  none at the pins
+                           at slow
+clock-pin slew at typical  168.65 ps against 150 ps on 2 of 9,670 pins    none at the pins
+global density             GatPoly below 15% and Metal2 below 35% over    the GDS carries two global density
+                           the die                                        markers, and every window passes
+top routing layer          the bond pads on TopMetal2 (51 nets) count     none, the router uses no layer above
+                           against the locked Metal5 limit                Metal5
+Metal1 rail, sustained run 71.2% of the DC limit at (1176.1, 1028.2) um   none at the pads, the rail lies in the
+                           against 70%, project's IR script               core
+cell limit                 the locked limit of 64,000 cells is looser     none
+                           than the planned 32,000
+========================== ============================================== ==========================================
+
+Hand-off views
+--------------
+
+The hand-off script builds these views from the routed database of the named run and puts them in the package.
+
+====================================== =========================================================================
+view                                   contents
+====================================== =========================================================================
+GDS                                    the whole die with pad ring, seal ring and fill, macros and kit cells
+                                       merged
+LEF abstract                           die outline, bond pads as pins on TopMetal2, and obstructions
+Liberty, slow, typical and fast        timing of the chip at its pins at the three corners
+netlist with supply pins               the final netlist with VDD, VSS, IOVDD and IOVSS connections, for LVS and
+                                       power-aware simulation
+netlist without supply pins            the same netlist for timing and gate-level simulation
+SPEF per corner                        the sign-off extraction at slow (max RC), typical and fast (min RC)
+SDC per mode                           the constraints of func, bist, shift and capture
+====================================== =========================================================================
