@@ -185,7 +185,9 @@ SLEW_CORNERS = slow typ fast
 
 .PHONY: own-checks activity ir-sustained ir-bist clock-slew four-state scan-shift
 
-own-checks: ir-sustained ir-bist clock-slew four-state scan-shift
+include flow/route_layers.mk
+
+own-checks: ir-sustained ir-bist clock-slew four-state scan-shift route-layers
 
 ir-sustained: $(FINAL).odb $(WORKLOAD_ACTIVITY)
 	IR_WORKLOAD=sustained IR_ODB=$(FINAL).odb IR_SPEF=$(wildcard $(FINAL).spef) \
@@ -231,3 +233,6 @@ $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb
 endif
 $(RESULTS)/scan_chains.tsv: $(RESULTS)/3_2_detail_place.odb
 	@test -f $@
+
+# HAND-OFF VIEWS AND PACKAGE
+include flow/views.mk
