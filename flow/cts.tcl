@@ -351,10 +351,13 @@ foreach net [$block getNets] {
 # The specification holds every clock-tree pin to its clock-path transition limit at slow (0.23 ns,
 # set_max_transition -clock_path in each mode's SDC), which the timer's own slew checks and
 # repair_clock_nets leave out. Nets are repaired here to CLOCK_SLEW_TARGET on placement
-# parasitics. A net behind a pad, multiplexer or gate gets a strong buffer beside its driver,
-# so that the long wire hangs on the buffer. A buffered net is cut at its widest gap into two
-# groups, each behind a copy of its driver at the group's centre. Port nets carry the board's
-# transition and are left out.
+# parasitics. A net behind a pad, multiplexer or gate gets a strong buffer beside its driver, so
+# that the long wire hangs on the buffer. A buffered net is cut at the widest gap between its
+# loads into two groups, each behind a copy of its driver half-way between the driver and the
+# group, which halves both wires and adds the same level to every load of the net. A net made by
+# this repair is repaired once more at most, and only as a wire: on the first try every net that
+# was over was repaired again, and the chains of buffers that this built at one place left 1.4 ns
+# of skew after the tree.
 proc slow_clock_nets {target} {
   set nets [dict create]
   foreach pin [get_pins -hierarchical *] {
@@ -381,7 +384,7 @@ proc slow_clock_nets {target} {
   return $nets
 }
 
-proc hang_loads {net loads master x y} {
+proc hang_loads {net loads master x y generation} {
   set block [ord::get_db_block]
   set index [incr ::split_index]
   set buffer [odb::dbInst_create $block $master "clock_slew_buf_$index"]
@@ -399,11 +402,22 @@ proc hang_loads {net loads master x y} {
   set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  dict set ::slew_generation "clock_slew_net_$index" $generation
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc repair_clock_slew {name slew} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
+  set generation [expr {[dict exists $::slew_generation $name] ? [dict get $::slew_generation $name] : 0}]
+  if {$generation >= 2} {
+    puts [format "Clock net %s: %.3f ns, left as it is" $name $slew]
+    return
+  }
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
@@ -417,42 +431,51 @@ proc repair_clock_slew {name slew} {
     return
   }
   set cell [$driver getInst]
-  if {![is_buffer $cell] || [llength $loads] < 2} {
-    set box [$driver getBBox]
-    hang_loads $net $loads [[ord::get_db] findMaster $::env(CLOCK_SLEW_BUFFER)] \
-      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [pin_centre $driver] dx dy
+  if {![is_buffer $cell] && $generation == 0} {
+    hang_loads $net $loads [[ord::get_db] findMaster $::env(CLOCK_SLEW_BUFFER)] $dx $dy 1
+    dict set ::slew_generation $name 2
     puts [format "Clock net %s: %.3f ns, %d loads behind a buffer beside %s" $name $slew [llength $loads] [$cell getName]]
     return
   }
-  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
-  set cut 1
-  set widest -1
-  for {set index 1} {$index < [llength $keyed]} {incr index} {
-    set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $index
+  set master [expr {[is_buffer $cell] ? [$cell getMaster] : [[ord::get_db] findMaster $::env(CLOCK_SLEW_BUFFER)]}]
+  set groups [list $loads]
+  if {$generation == 0 && [llength $loads] > 1} {
+    set xs [lmap iterm $loads {lindex [pin_centre $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [pin_centre $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lsort -integer -index 0 [lmap iterm $loads {list [lindex [pin_centre $iterm] $axis] $iterm}]]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $keyed]} {incr index} {
+      set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
     }
+    set groups [list [lmap entry [lrange $keyed 0 [expr {$cut - 1}]] {lindex $entry 1}] \
+                     [lmap entry [lrange $keyed $cut end] {lindex $entry 1}]]
   }
-  foreach group [list [lrange $keyed 0 [expr {$cut - 1}]] [lrange $keyed $cut end]] {
-    set members [lmap entry $group {lindex $entry 1}]
+  foreach members $groups {
     set sum_x 0
     set sum_y 0
     foreach iterm $members {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [pin_centre $iterm] x y
       incr sum_x $x
       incr sum_y $y
     }
-    hang_loads $net $members [$cell getMaster] [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    set x [expr {($dx + $sum_x / [llength $members]) / 2}]
+    set y [expr {($dy + $sum_y / [llength $members]) / 2}]
+    hang_loads $net $members $master $x $y [expr {$generation + 1}]
   }
-  puts [format "Clock net %s: %.3f ns, %d loads cut into %d and %d" $name $slew [llength $loads] $cut \
-    [expr {[llength $loads] - $cut}]]
+  dict set ::slew_generation $name [expr {$generation + 1}]
+  puts [format "Clock net %s: %.3f ns, %d loads in %d groups behind buffers half-way" $name $slew \
+    [llength $loads] [llength $groups]]
 }
 
+set ::slew_generation [dict create]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
