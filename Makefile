@@ -186,8 +186,9 @@ SLEW_CORNERS = slow typ fast
 .PHONY: own-checks activity ir-sustained ir-bist clock-slew four-state scan-shift
 
 include flow/route_layers.mk
+include flow/gate_bist.mk
 
-own-checks: ir-sustained ir-bist clock-slew four-state scan-shift route-layers
+own-checks: ir-sustained ir-bist clock-slew four-state scan-shift route-layers gate-bist
 
 ir-sustained: $(FINAL).odb $(WORKLOAD_ACTIVITY)
 	IR_WORKLOAD=sustained IR_ODB=$(FINAL).odb IR_SPEF=$(wildcard $(FINAL).spef) \

@@ -88,7 +88,7 @@
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2"
+      "+test=noise"
     ]
   },
   "spec": "doc/plan.rst",

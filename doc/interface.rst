@@ -253,6 +253,23 @@ byte     field       meaning
 
 The data bytes are sent whatever the CRC says. The CRC bits themselves are not sent.
 
+Reports without a burst
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel can start on a detection that noise alone gave, or on a candidate first found after its burst's
+inverted period (a late candidate). Such a channel takes period boundaries of random sign for the header reversal
+and its confirmation. Most of these channels are released and counted in CAND_EXPIRED, but about one in ten passes
+both checks, runs a data part and is reported. Its report is an ordinary BURST report and counts in BURSTS:
+
+- FLAGS bit 0 is 0, except by chance. The decode of noise passes the CRC-16 with a probability of 2^-16, so at most
+  one such report in 65,536 claims a correct CRC.
+- CHANNEL, the beam, the code bank and PEAK come from the detection that started the channel, and LEN and BITS
+  follow its latched PAYLOAD_LEN.
+- ARRIVAL, DOPPLER and the data bytes are what the channel and the decoder produced, and describe no burst.
+
+The host must therefore discard a BURST report whose FLAGS bit 0 is 0. A test on noise alone fails on any report
+with FLAGS bit 0 set. Over n such reports a correct chip fails it with a probability of at most n / 65,536.
+
 Outcomes where requests meet
 ----------------------------
 
@@ -270,6 +287,8 @@ all channels busy                                    candidates wait in the list
 a candidate matching a tracked burst                 discarded at allocation (CAND_MERGED): same beam and bank, code
                                                      phase within 2 samples and bin within 1, detected within one
                                                      header length of the channel's own detection
+a channel started on noise or on a late candidate    released and counted in CAND_EXPIRED, or reported with FLAGS
+                                                     bit 0 at 0 (see Reports without a burst)
 report FIFO full, host stalled                       the decoder holds its result and waits; channels that have
                                                      finished stay allocated; nothing already detected is dropped
                                                      except by expiry

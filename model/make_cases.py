@@ -459,6 +459,12 @@ def build(make, attempts=60):
         scene, info = make(attempt)
         beams = render(scene)
         scene.agc_step = held_step(beams, 300, 1200)
+        if not scene.bursts:
+            write_case(scene, beams, info)
+            found = sum(len(scene_detections(scene, requantized(scene, pins), 1.0)) for pins in beams)
+            print("%-16s attempt %2d: noise alone, %d detections in the float model, step %d" % (
+                scene.name, attempt, found, scene.agc_step))
+            return scene
         problems = verify_search(scene, beams)
         if not problems:
             problems = verify_decoding(scene, beams)
@@ -622,9 +628,18 @@ def crowd(channels):
     return make
 
 
+def noise(attempt):
+    # Noise alone at four times the floor, so that many channels start on noise detections. The search
+    # stops at 7,168 and the noise runs on for ten periods, so that every channel ends on noise.
+    scene = Scene("noise", 9728, 6.0, 600 + attempt, threshold=0x40)
+    scene.schedule = scene.regular_schedule()
+    scene.search_until = 7168
+    return scene, {8: scene.search_until - 400, 9: scene.search_until}
+
+
 def main():
     only = sys.argv[1:]
-    makers = [long_burst, acquisition, config, mbist_traffic, reset_host]
+    makers = [long_burst, acquisition, config, mbist_traffic, reset_host, noise]
     makers += [workload(channels) for channels in range(8, 17)]
     makers += [crowd(channels) for channels in range(8, 17)]
     for make in makers:

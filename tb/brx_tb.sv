@@ -64,7 +64,7 @@ module brx_tb;
   localparam real HOST_RESET_NS = 200.0;
   localparam int READY_WITHIN_CYCLES = 20;
   localparam int BIST_QUIET_CYCLES = 20;
-  localparam int MAX_SAMPLES = 8192;
+  localparam int MAX_SAMPLES = 16384;
   localparam int MAX_BURSTS = 64;
 
   // BENCH STATE
@@ -116,6 +116,8 @@ module brx_tb;
   longint      bist_ready_cycle = -1;
   int          bist_reports_before = 0;
   int          num_channels = 0;
+  bit          noise_scene = 1'b0;        // the case holds no burst: every report comes from noise
+  int          noise_crc_failed = 0;
   int          report_words = 0;          // words of every report received, as u_rfifo holds them
 
   function automatic void fail(input string message);
@@ -730,6 +732,10 @@ module brx_tb;
     if (flags[7:3] != 5'b0) fail($sformatf("%s: FLAGS %02h has undefined bits set", text, flags));
     if (payload[1] >= num_channels) fail($sformatf("%s: no such channel", text));
     if (peak == 8'h00 || peak[7:4] > 4'd12) fail($sformatf("%s: PEAK %02h is no non-coherent sum", text, peak));
+    if (noise_scene) begin
+      noise_report(text, flags, bits);
+      return;
+    end
 
     found = -1;
     for (int index = 0; index < burst_count; index++) begin
@@ -782,6 +788,14 @@ module brx_tb;
         end
       end
     end
+  endtask
+
+  // A report from a channel that started on noise has the scene's length and bank, and a failed CRC flag
+  task automatic noise_report(input string text, input logic [7:0] flags, input logic [7:0] bits);
+    if (bits != info[4] - 16) fail($sformatf("%s: BITS %0d, expected %0d", text, bits, info[4] - 16));
+    if (flags[2] != 1'b1) fail($sformatf("%s: code bank %0d, expected 1", text, flags[2]));
+    if (flags[0]) fail($sformatf("%s: a report on noise alone claims a correct CRC", text));
+    else noise_crc_failed++;
   endtask
 
   // With the frequency loop at shift 15 a step is cross x 64 >> 15, at most one frequency LSB for a cross
@@ -934,6 +948,7 @@ module brx_tb;
       "reset_core":    test_reset_core();
       "reset_host":    test_reset_host();
       "reset_both":    test_reset_both();
+      "noise":         test_noise();
       default:         fail({"unknown test ", test_name});
     endcase
   endtask
@@ -947,6 +962,29 @@ module brx_tb;
     fail($sformatf("watchdog: %s still running at core cycle %0d", test_name, core_cycle));
     finish_bench();
   end
+
+  // Noise alone at four times the floor, so that many channels start on noise detections. The search stops
+  // at info[9] and the noise runs on until every channel has finished. A channel that takes a noise boundary
+  // for the header reversal and passes its confirmation reports, and that report must fail its CRC.
+  task automatic test_noise();
+    logic [7:0] value;
+    watchdog_cycles = 190000;
+    noise_scene = 1'b1;
+    scene_power_up("noise");
+    hi_stall_percent = 10;
+    ho_stall_percent = 10;
+    wait_sample(info[8]);
+    write_reg(8'h17, 8'h00);
+    if (sample_now >= info[9] - 8) fail("search stop not written before its boundary");
+    wait_sample(sample_count);
+    read_reg(8'h2C, value);
+    if (value != 8'd0) fail($sformatf("CHANNELS_BUSY %0d when the noise ends", value));
+    // The last channel's decode takes at most 4,096 cycles, about 241 samples
+    wait_sample(sample_count + 256);
+    check_counters("noise", burst_reports, 0);
+    $display("noise: %0d BURST reports, %0d with a failed CRC flag", burst_reports, noise_crc_failed);
+    if (burst_reports == 0) fail("no report on noise alone, so no CRC flag was checked");
+  endtask
 
   // Sustained run: every channel tracks at once, then the decoder works through them while reports stream
   task automatic test_workload();
@@ -1494,7 +1532,7 @@ module brx_tb;
     watchdog_cycles = 30000;
     power_up();
     quiet_search();
-    repeat (3) begin
+    repeat (6) begin
       hi_stall_percent = $urandom_range(40);
       ho_stall_percent = $urandom_range(40);
       repeat ($urandom_range(6, 2)) begin

@@ -25,7 +25,7 @@ if [ $# -gt 0 ]; then
   runs="$*"
 else
   runs="test=workload test=long_burst test=acquisition test=config test=crowd test=mbist test=mbist_traffic
-test=host_link test=reset_core test=reset_host test=reset_both,seed=1 test=reset_both,seed=2"
+test=host_link test=reset_core test=reset_host test=reset_both,seed=1 test=noise"
 fi
 
 status=0
