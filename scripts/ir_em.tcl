@@ -23,12 +23,20 @@ set tech_lef [setting IR_TECH_LEF $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
 if {$workload ni {sustained bist}} {
   give_up "unknown workload, neither sustained nor bist"
 }
+
+# Set IR_TEST_POWER_SCALE only to show the current judgements failing. It multiplies the
+# analysed power on top of the peak factor, and a value below 1 is refused so that it can
+# never loosen the check.
+set test_scale [setting IR_TEST_POWER_SCALE 1.0]
+if {![string is double -strict $test_scale] || $test_scale < 1.0} {
+  give_up "IR_TEST_POWER_SCALE must be a number of at least 1"
+}
 set mode [dict get {sustained func bist bist} $workload]
 set sdc_file constraints/brx_chip_$mode.sdc
 
 # Peak power is 1.25 times the run's, the drop limit is per rail and the current limit
 # is a share of the technology LEF's DC limit.
-set power_scale 1.25
+set power_scale [expr {1.25 * $test_scale}]
 set drop_limit_mv 24.0
 set current_share 0.70
 set supply_v 1.20
@@ -306,6 +314,47 @@ foreach net_name {VDD VSS} {
   if {[catch {check_power_grid -net $net_name} message]} {
     give_up "$net_name grid is not connected: $message"
   }
+
+  # RAILS AND STACKS
+  # A stack is one Via1 array of the net, and it sits on the Metal1 rail that holds its centre.
+  set rails {}
+  set stacks {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        if {[[$sbox getTechLayer] getName] eq "Metal1"} {
+          lappend rails [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "Metal1"} {
+        lappend stacks [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  if {[llength $stacks] == 0} {
+    give_up "$net_name has no Via1 stack"
+  }
+  set rail_stacks [dict create]
+  set stack_rows [dict create]
+  set stack_current [lrepeat [llength $stacks] 0.0]
+  set index 0
+  foreach stack $stacks {
+    lassign $stack sx0 sy0 sx1 sy1
+    set cx [expr {($sx0 + $sx1) / 2}]
+    set cy [expr {($sy0 + $sy1) / 2}]
+    set rail_index [lsearch -exact [lmap rail $rails {inside $rail $cx $cy}] 1]
+    if {$rail_index < 0} {
+      give_up "$net_name Via1 stack at ([expr {double($cx) / $dbu}], [expr {double($cy) / $dbu}]) is on no rail"
+    }
+    dict lappend rail_stacks $rail_index [list $cx $index]
+    dict lappend stack_rows $cy [list $sx0 $sx1 $index]
+    incr index
+  }
   set voltage_csv $out_dir/$net_name.voltage.csv
   set current_csv $out_dir/$net_name.current.csv
   set spice_file $out_dir/$net_name.sp
@@ -330,10 +379,12 @@ foreach net_name {VDD VSS} {
   set worst_drop 0.0
   set worst_at ""
   set pins 0
+  set pin_rows [dict create]
   set csv [open $voltage_csv]
   gets $csv
   while {[gets $csv line] >= 0} {
     lassign [split $line ,] instance terminal layer x y volts
+    dict lappend pin_rows [expr {round($y * $dbu)}] [list [expr {round($x * $dbu)}] $volts]
     set drop_mv [expr {1000.0 * $power_scale * abs($nominal - $volts)}]
     incr pins
     if {$drop_mv > $worst_drop} {
@@ -398,6 +449,25 @@ foreach net_name {VDD VSS} {
   gets $csv
   while {[gets $csv line] >= 0} {
     lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 amps
+    if {$layer0 eq "Metal1" && $layer1 eq "Metal2"} {
+      set stack_index -1
+      set row [expr {round($y1 * $dbu)}]
+      set column [expr {round($x1 * $dbu)}]
+      if {[dict exists $stack_rows $row]} {
+        foreach stack [dict get $stack_rows $row] {
+          lassign $stack sx0 sx1 index
+          if {$column >= $sx0 && $column <= $sx1} {
+            set stack_index $index
+            break
+          }
+        }
+      }
+      if {$stack_index < 0} {
+        give_up "$net_name Via1 connection at ($x1, $y1) lies in no stack"
+      }
+      lset stack_current $stack_index \
+        [expr {[lindex $stack_current $stack_index] + 1000.0 * $power_scale * abs($amps)}]
+    }
     set key [format "%s %d %d %s %d %d" $layer0 [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
       $layer1 [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     if {![dict exists $resistors $key]} {
@@ -423,6 +493,11 @@ foreach net_name {VDD VSS} {
     set px [expr {round($x * $dbu)}]
     set py [expr {round($y * $dbu)}]
     if {$layer0 eq $layer1} {
+      # Skip a connection whose ends differ in both x and y, because it joins two overlapping
+      # shapes (a cell's supply pin and the rail under it) and has no length or width of its own.
+      if {$x0 != $x1 && $y0 != $y1} {
+        continue
+      }
       set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
       if {$length == 0 || $ohms <= 0} {
         continue
@@ -490,7 +565,92 @@ foreach net_name {VDD VSS} {
     lappend summary [format "%-4s %-26s %6.1f mA  from %s" $net_name "pad current" $total $pad]
   }
 
-  foreach group {"pad strap" ring strap rail via "via landing and macro pin"} {
+  # RAIL BOUND BY STACKS
+  # Judge each rail a second time from its Via1 stack currents, because single solver
+  # connections on Metal1 have no trustworthy width. The cells between two stacks all draw
+  # current of one sign, so the rail current peaks beside a stack, at no more than the stack's
+  # current plus what the voltage difference to its far neighbour drives on along the rail.
+  # A stretch is bounded by the larger of its two ends, or by the current driven straight
+  # through it, over the rail's drawn width. A stack's voltage is read at the nearest cell pin.
+  # The solver ties cell pins to the rail nodes under them at 1 mohm, so its rail conducts
+  # better than the drawn Metal1 and can carry current past a stack with little voltage
+  # difference. Where stacks are missing, only the connection judgement above sees that current.
+  dict for {row row_pins} $pin_rows {
+    dict set pin_rows $row [lsort -integer -index 0 $row_pins]
+  }
+  set sheet [[$tech findLayer Metal1] getResistance]
+  set rail_limit [dict get $limits Metal1]
+  set sense [expr {$net_name eq "VDD" ? -1.0 : 1.0}]
+  set bound_share -1.0
+  dict for {rail_index rail_list} $rail_stacks {
+    lassign [lindex $rails $rail_index] rx0 ry0 rx1 ry1
+    set width [expr {double(min($rx1 - $rx0, $ry1 - $ry0)) / $dbu}]
+    set row [expr {($ry0 + $ry1) / 2}]
+    if {![dict exists $pin_rows $row]} {
+      give_up "$net_name rail at y [expr {double($row) / $dbu}] has no cell pin"
+    }
+    set row_pins [dict get $pin_rows $row]
+    set rail_list [lsort -integer -index 0 $rail_list]
+    set count [llength $rail_list]
+    set currents {}
+    set volts {}
+    foreach entry $rail_list {
+      lassign $entry cx index
+      lappend currents [lindex $stack_current $index]
+      set near [lsearch -sorted -integer -index 0 -bisect $row_pins $cx]
+      set best {}
+      foreach candidate [list $near [expr {$near + 1}]] {
+        if {$candidate < 0 || $candidate >= [llength $row_pins]} {
+          continue
+        }
+        set distance [expr {abs([lindex $row_pins $candidate 0] - $cx)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance [lindex $row_pins $candidate 1]]
+        }
+      }
+      lappend volts [lindex $best 1]
+    }
+
+    # Current in mA that the voltage difference drives from stack i towards stack i + 1
+    set drives {}
+    for {set i 0} {$i < $count - 1} {incr i} {
+      set length [expr {double([lindex $rail_list $i+1 0] - [lindex $rail_list $i 0]) / $dbu}]
+      lappend drives [expr {1000.0 * $power_scale * $sense * ([lindex $volts $i] - [lindex $volts $i+1]) \
+        * $width / ($sheet * $length)}]
+    }
+
+    # Stretch i runs from stack i to stack i + 1, and stretches -1 and count - 1 run to the
+    # rail's ends. The far side of a stretch's stack is the stack's other neighbour.
+    for {set i -1} {$i < $count} {incr i} {
+      set ends {}
+      set stacks_here {}
+      if {$i >= 0} {
+        set away [expr {$i >= 1 ? -[lindex $drives $i-1] : 0.0}]
+        lappend ends [expr {[lindex $currents $i] + max(0.0, $away)}]
+        lappend stacks_here [format %.3f [lindex $currents $i]]
+      }
+      if {$i + 1 < $count} {
+        set away [expr {$i + 2 < $count ? [lindex $drives $i+1] : 0.0}]
+        lappend ends [expr {[lindex $currents $i+1] + max(0.0, $away)}]
+        lappend stacks_here [format %.3f [lindex $currents $i+1]]
+      }
+      if {$i >= 0 && $i + 1 < $count} {
+        lappend ends [expr {abs([lindex $drives $i])}]
+      }
+      set load [expr {[tcl::mathfunc::max {*}$ends] / $width}]
+      set share [expr {$load / $rail_limit}]
+      if {$share > $bound_share} {
+        set bound_share $share
+        set start [expr {$i >= 0 ? [lindex $rail_list $i 0] : $rx0}]
+        set end [expr {$i + 1 < $count ? [lindex $rail_list $i+1 0] : $rx1}]
+        set where [format "Metal1 (%.1f to %.1f, %.2f) width %.2f um, stacks %s mA" [expr {double($start) / $dbu}] \
+          [expr {double($end) / $dbu}] [expr {double($row) / $dbu}] $width [join $stacks_here " and "]]
+        dict set worst "rail by stacks" [list $share $load mA/um $where]
+      }
+    }
+  }
+
+  foreach group {"pad strap" ring strap rail "rail by stacks" via "via landing and macro pin"} {
     if {![dict exists $worst $group]} {
       continue
     }
@@ -518,8 +678,7 @@ if {![regexp -line {^Pad\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_table -> pad_watts]
   give_up "report_power gave no total"
 }
 set core_mw [expr {1000.0 * ($total_watts - $pad_watts)}]
-set report [open $out_dir/report.txt w]
-foreach line [list \
+set header [list \
   "Workload      $workload (mode $mode, [file tail $sdc_file])" \
   "Database      $odb_file" \
   "Power source  $power_source" \
@@ -527,9 +686,15 @@ foreach line [list \
   [format "Core power    %.1f mW at the typical corner, analysed at %.2f times (%.1f mW)" \
     $core_mw $power_scale [expr {$power_scale * $core_mw}]] \
   "Drop limit    $drop_limit_mv mV per rail; current limit [expr {round(100 * $current_share)}]% of the DC limit" \
+  "Rail bound    each stretch of Metal1 rail between Via1 stacks, from the stack currents" \
   "Resistances   sheet, cut and DC limit of each layer from $tech_lef" \
   "Feeds" \
-] {
+]
+if {$test_scale != 1.0} {
+  set header [linsert $header end-1 "Test scale    $test_scale times the peak power, for a demonstration only"]
+}
+set report [open $out_dir/report.txt w]
+foreach line $header {
   puts $report $line
 }
 dict for {net_name boxes} $feeds {
