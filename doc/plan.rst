@@ -635,4 +635,10 @@ Changes after the freeze, each with its reason:
   word and record take, at the end of paths from the step, the decoder request and the record slot through
   every channel's kind and the turn multiplexer. The settled kind, the take and the request equal the old ones
   in every cycle, and the bench gives the same report lines.
+- ``brx_channel`` qualifies the loop filter's frequency and dot-product results a cycle ahead, from the filter's
+  next flags and its own cycle count, in a register of its own. Reason: with the read word fixed, the first
+  trial of the seventh pass left its worst setup paths after the clock tree (-0.40 ns) from the filter's result
+  flag through every channel's adder into the frequency and carrier phase registers (the sixth pass read
+  -0.104 ns on the same path). The register equals the old product in every cycle, because the cycle count
+  reaches 3 only from 2 without a turn, and the bench gives the same report lines.
 

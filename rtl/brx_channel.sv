@@ -36,15 +36,17 @@ module brx_channel (
   input  logic [7:0]  start_length,
   input  logic [2:0]  start_soft_shift,
 
-  // Loop filter results, for the channel whose turn was three cycles earlier
+  // Loop filter results, for the channel whose turn was three cycles earlier, and the two load flags a
+  // cycle ahead
   input  logic [9:0]  result_hold,
   input  logic        result_load_hold,
   input  logic [9:0]  result_partial,
   input  logic        result_load_partial,
   input  logic [4:0]  result_position_step,
   input  logic [19:0] result_frequency_step,
-  input  logic        result_load_frequency,
+  input  logic        result_load_frequency_next,
   input  logic        result_dot,
+  input  logic        result_dot_next,
   input  logic        result_dot_negative,
   input  logic        result_check,
   input  logic        result_abandon,
@@ -261,8 +263,6 @@ module brx_channel (
   logic signed [19:0] adder_sum;
 
   assign results          = cycle == 4'd3;
-  assign frequency_result = results && result_load_frequency;
-  assign position_result  = results && result_dot;
   assign prompt_i_step    = (cycle == 4'd4) || (cycle == 4'd5);
   assign prompt_q_step    = (cycle == 4'd6) || (cycle == 4'd7);
   assign early_late_step  = in_header && !symbol_mode && (cycle >= 4'd8) && (cycle <= 4'd11);
@@ -302,6 +302,20 @@ module brx_channel (
   end
 
   assign adder_sum = operand_a + operand_b;
+
+  // The two results that steer the adder are qualified a cycle ahead from the filter's next flags, so
+  // that the filter's fan-out to every channel stays off the paths through the adder. Each register
+  // equals the product of results and the flag in every cycle, because cycle reaches 3 only from 2
+  // without a turn.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency_result <= 1'b0;
+      position_result  <= 1'b0;
+    end else begin
+      frequency_result <= result_load_frequency_next && !turn && (cycle == 4'd2);
+      position_result  <= result_dot_next && !turn && (cycle == 4'd2);
+    end
+  end
 
   // CLOCK GATES
   logic phase_clk;

@@ -102,8 +102,9 @@ module brx_channel_bank #(
   logic                    result_load_partial;
   logic [4:0]              result_position_step;
   logic [19:0]             result_frequency_step;
-  logic                    result_load_frequency;
+  logic                    result_load_frequency_next;
   logic                    result_dot;
+  logic                    result_dot_next;
   logic                    result_dot_negative;
   logic                    result_check;
   logic                    result_abandon;
@@ -142,8 +143,9 @@ module brx_channel_bank #(
       .result_load_partial   (result_load_partial),
       .result_position_step  (result_position_step),
       .result_frequency_step (result_frequency_step),
-      .result_load_frequency (result_load_frequency),
+      .result_load_frequency_next (result_load_frequency_next),
       .result_dot            (result_dot),
+      .result_dot_next       (result_dot_next),
       .result_dot_negative   (result_dot_negative),
       .result_check          (result_check),
       .result_abandon        (result_abandon),
@@ -256,8 +258,9 @@ module brx_channel_bank #(
     .result_load_partial   (result_load_partial),
     .result_position_step  (result_position_step),
     .result_frequency_step (result_frequency_step),
-    .result_load_frequency (result_load_frequency),
+    .result_load_frequency_next (result_load_frequency_next),
     .result_dot            (result_dot),
+    .result_dot_next       (result_dot_next),
     .result_dot_negative   (result_dot_negative),
     .result_check          (result_check),
     .result_abandon        (result_abandon),

@@ -20,8 +20,9 @@ module brx_loop_filter (
   output logic        result_load_partial,
   output logic [4:0]  result_position_step,
   output logic [19:0] result_frequency_step,
-  output logic        result_load_frequency,
+  output logic        result_load_frequency_next,
   output logic        result_dot,
+  output logic        result_dot_next,
   output logic        result_dot_negative,
   output logic        result_check,
   output logic        result_abandon,
@@ -241,11 +242,13 @@ module brx_loop_filter (
     end
   end
 
+  assign result_load_frequency_next = freq_job;
+  assign result_dot_next            = sum_job && flag0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_load_hold      <= 1'b0;
       result_load_partial   <= 1'b0;
-      result_load_frequency <= 1'b0;
       result_dot            <= 1'b0;
       result_check          <= 1'b0;
       result_abandon        <= 1'b0;
@@ -255,7 +258,6 @@ module brx_loop_filter (
       // first dot product that does not confirm the reversal
       result_load_hold      <= norm_job;
       result_load_partial   <= product_job;
-      result_load_frequency <= freq_job;
       result_dot            <= sum_job && flag0;
       result_check          <= product_job && flag1;
       result_abandon        <= (product_job && flag1 && timeout) || (sum_job && flag0 && flag1 && (sum < 0));
