@@ -354,10 +354,10 @@ foreach net [$block getNets] {
 # parasitics. A net behind a pad, multiplexer or gate gets a strong buffer beside its driver, so
 # that the long wire hangs on the buffer. A buffered net is cut at the widest gap between its
 # loads into two groups, each behind a copy of its driver half-way between the driver and the
-# group, which halves both wires and adds the same level to every load of the net. A net made by
-# this repair is repaired once more at most, and only as a wire: on the first try every net that
-# was over was repaired again, and the chains of buffers that this built at one place left 1.4 ns
-# of skew after the tree.
+# group, which halves both wires and adds the same level to every load of the net. Each net is
+# repaired once: on the first try every net that was over was repaired again in two more rounds,
+# whose slews read the same as before the edits, and the chains of buffers that this built at one
+# place left 1.4 ns of skew after the tree.
 proc slow_clock_nets {target} {
   set nets [dict create]
   foreach pin [get_pins -hierarchical *] {
@@ -479,16 +479,11 @@ set ::slew_generation [dict create]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set slow_nets [slow_clock_nets $::env(CLOCK_SLEW_TARGET)]
-  puts "Clock-path slew, round $round: [dict size $slow_nets] nets over $::env(CLOCK_SLEW_TARGET) ns"
-  if {[dict size $slow_nets] == 0} {
-    break
-  }
-  dict for {name slew} $slow_nets {
-    repair_clock_slew $name $slew
-  }
+estimate_parasitics -placement
+set slow_nets [slow_clock_nets $::env(CLOCK_SLEW_TARGET)]
+puts "Clock-path slew: [dict size $slow_nets] nets over $::env(CLOCK_SLEW_TARGET) ns"
+dict for {name slew} $slow_nets {
+  repair_clock_slew $name $slew
 }
 
 # CONSTRAINTS ON THE BUILT TREE
@@ -503,6 +498,12 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 report_corners "after the tree"
+
+set slow_nets [slow_clock_nets $::env(CLOCK_SLEW_TARGET)]
+puts "Clock-path slew after legalization: [dict size $slow_nets] nets over $::env(CLOCK_SLEW_TARGET) ns"
+dict for {name slew} $slow_nets {
+  puts [format "  %s %.3f ns" $name $slew]
+}
 
 # TIMING REPAIR
 # Setup first, then hold with a margin, at both corners at once.
