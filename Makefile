@@ -237,3 +237,4 @@ $(RESULTS)/scan_chains.tsv: $(RESULTS)/3_2_detail_place.odb
 
 # HAND-OFF VIEWS AND PACKAGE
 include flow/views.mk
+include flow/pictures.mk
