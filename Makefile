@@ -108,12 +108,15 @@ SIGNOFF_BASE = build/signoff_base
 ECO_SPEF_DIR ?= $(CURDIR)/$(SIGNOFF_BASE)/parasitics
 $(SIGNOFF_BASE)/parasitics/slow_1p08V_125C.spef: $(RESULTS)/6_final.odb
 	signoff run signoff/brx_chip.toml -D work=$(WORK) -D variant=base --only parasitics --out $(SIGNOFF_BASE)
-eco: $(ECO_RESULTS)/5_2_route.odb
+eco: $(ECO_RESULTS)/6_final.gds
+ifneq ($(FLOW_VARIANT),eco)
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_2_route.odb $(STAMPS)/finish.sum $(STAMPS)/gds.sum
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco -o $< finish gds
 $(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sum $(SIGNOFF_BASE)/parasitics/slow_1p08V_125C.spef
 	rm -f $(ECO_RESULTS)/6_final.*
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
 	  ECO_SOURCE=$(CURDIR)/$< ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+endif
 
 # CHECKS
 check-floorplan: $(RESULTS)/3_2_detail_place.odb
@@ -144,11 +147,10 @@ ci: model-test
 	signoff run signoff/brx_chip.toml --early $(RESULTS)/3_2_detail_place.odb
 
 # SIGN-OFF
-# The whole flow to GDS, the sign-off command in every mode, then the project's own checks. Both are run even if
-# the first fails, and the target fails if either does.
-# The ECO stage is not in this path: on the third pass it worsened the extracted setup slack
-# (runs/third_full_pass.rst), so the base layout is the one signed off.
-SIGNOFF_VARIANT ?= base
+# The whole flow to the routed base, the ECO on sign-off's extraction of it, the ECO's GDS, the sign-off command
+# in every mode, then the project's own checks. Both are run even if the first fails, and the target fails if
+# either does. SIGNOFF_VARIANT=base signs off the base layout without the ECO.
+SIGNOFF_VARIANT ?= eco
 signoff: $(WORK)/results/ihp-sg13g2/brx_chip/$(SIGNOFF_VARIANT)/6_final.gds
 	status=0; \
 	signoff run signoff/brx_chip.toml -D work=$(WORK) -D variant=$(SIGNOFF_VARIANT) --record --out build/signoff_full || status=1; \

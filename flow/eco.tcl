@@ -1,8 +1,26 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corner_report.tcl
+
+# SCAN-TEST SESSION
+# Hold in scan test is repaired in a session of its own on the same database and parasitics,
+# with the scan-test constraints alone. A second SDC mode in one session replaces the first
+# in this OpenROAD, and new scenes crash its parasitics estimator. The session writes its
+# buffers as a patch, which this one applies with its own edits.
+set scan_test [info exists ::env(ECO_TEST_HOLD_PATCH)]
+if {!$scan_test} {
+  set test_hold_patch $::env(RESULTS_DIR)/5_3_eco_test_hold.tcl
+  file delete $test_hold_patch
+  exec env ECO_TEST_HOLD_PATCH=$test_hold_patch $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+    -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+}
+
 read_db $::env(ECO_SOURCE)
-read_sdc $::env(FLOW_SDC)
+if {$scan_test} {
+  read_sdc [file dirname $::env(FLOW_SDC)]/brx_chip_test.sdc
+} else {
+  read_sdc $::env(FLOW_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -10,24 +28,30 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FASTROUTE_TCL)
 
+# FILL
+# Fill goes before any parasitics are read. Fill removed after the placement estimate leaves
+# the estimator with stale nets, and the next repair stops on EST-0104. It comes back in the
+# finishing stage.
+remove_fillers
+
 # PARASITICS
 # Sign-off's own SPEF for each corner when ECO_SPEF_DIR holds them (CORNER.spef), else the
 # finishing stage's SPEF beside the database. Extraction in this session would rewrite the
 # routed wires and drop the router's patches, which detailed routing then reads as shorts
 # and non-orthogonal wires.
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [lindex [glob $::env(ECO_SPEF_DIR)/*$corner*.spef] 0]
+proc read_parasitics {} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner [lindex [glob $::env(ECO_SPEF_DIR)/*$corner*.spef] 0]
+    }
+  } else {
+    read_spef [file rootname $::env(ECO_SOURCE)].spef
   }
-} else {
-  read_spef [file rootname $::env(ECO_SOURCE)].spef
 }
-report_corners "before the ECO"
 
 # STARTING POINT
 # Every cell's master and place are kept, so that only new, resized and moved cells count
-# as changed afterwards. Fill goes first and comes back in the finishing stage.
-remove_fillers
+# as changed afterwards.
 set start [dict create]
 foreach inst [$block getInsts] {
   set nets {}
@@ -38,19 +62,152 @@ foreach inst [$block getInsts] {
   }
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] $nets]
 }
+
+# SCAN-TEST HOLD
+# The tester's inputs keep the constraints' 2.0 ns here. The flow's own scan-test hold stage
+# times them 0.5 ns earlier for the drift from placement estimates to sign-off, which these
+# parasitics no longer have. The worst path is at slow, from hi_data into the scan inputs of
+# u_matched_filter_b1's delay line: the tester's 2.0 ns does not scale with the corner, but
+# the capture clock does. It runs from the core_clk pad (0.27 ns, with the constraints'
+# 0.5 ns input edge) through nine levels of the core tree, the delay line's clock gate and
+# seven levels of its gated tree, 2.94 ns at slow against about 1.2 ns at fast, while the
+# data takes 0.46 ns from the hi_data pad.
+if {$scan_test} {
+  estimate_parasitics -placement
+  read_parasitics
+  report_corners "in scan test before hold repair"
+  repair_timing -hold -hold_margin $::env(TEST_HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  report_corners "in scan test after hold repair"
+
+  # Each new buffer becomes one line: master, name, place, input net, output net and the
+  # loads that it drives in the end. Buffers nearer the driver come first, so that a later
+  # buffer finds its input net.
+  set added [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      if {[$inst findITerm A] eq "NULL" || [$inst findITerm X] eq "NULL"} {
+        error "scan-test hold repair added $name, which is not a buffer"
+      }
+      dict set added $name [[[$inst findITerm X] getNet] getName]
+    } elseif {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+      error "scan-test hold repair resized $name, which the patch cannot carry"
+    }
+  }
+  set output_of [dict create]
+  dict for {name net_name} $added {
+    dict set output_of $net_name $name
+  }
+  proc final_loads {net added} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $added [$inst getName]]} {
+        lappend loads {*}[final_loads [[$inst findITerm X] getNet] $added]
+      } else {
+        lappend loads [$inst getName] [[$iterm getMTerm] getName]
+      }
+    }
+    return $loads
+  }
+  set patch [open $::env(ECO_TEST_HOLD_PATCH) w]
+  puts $patch "# Written by flow/eco.tcl: scan-test hold buffers"
+  set written [dict create]
+  while {[dict size $written] < [dict size $added]} {
+    set progress 0
+    dict for {name net_name} $added {
+      set inst [$block findInst $name]
+      set input_net [[$inst findITerm A] getNet]
+      if {[dict exists $written $name] || ([dict exists $output_of [$input_net getName]] && \
+          ![dict exists $written [dict get $output_of [$input_net getName]]])} {
+        continue
+      }
+      puts $patch [list eco_buffer [[$inst getMaster] getName] $name {*}[$inst getLocation] \
+        [$input_net getName] $net_name [final_loads [$block findNet $net_name] $added]]
+      dict set written $name 1
+      set progress 1
+    }
+    if {!$progress} {
+      error "scan-test hold buffers form a loop"
+    }
+  }
+  close $patch
+  puts "ECO: [dict size $added] scan-test hold buffers written to $::env(ECO_TEST_HOLD_PATCH)"
+  exit
+}
+
+# The patch goes in as plain database edits once the router follows changes, so that its
+# nets are routed with the others.
 global_route -start_incremental
+proc eco_buffer {master name x y input output loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $output]
+  foreach {load pin} $loads {
+    set iterm [[$block findInst $load] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect [$block findNet $input]
+  [$inst findITerm X] connect $net
+}
+source $test_hold_patch
+read_parasitics
+report_corners "before the ECO, with the scan-test hold buffers"
 
 # EDITS
-# A patch of its own (ECO_EDITS) goes first, then slew and capacitance, setup and hold repair
-# on the extracted parasitics. Setup is repaired by sizing and pin swaps alone, because rebuffering a routed
-# net needs a complete global route of it, which the routed database no longer holds
-# (RSZ-0074).
+# A patch of its own (ECO_EDITS) goes first. Setup is then repaired on the extracted
+# parasitics, by sizing and pin swaps alone, because rebuffering a routed net needs a complete
+# global route of it, which the routed database no longer holds (RSZ-0074). Sizing keeps each
+# net's extracted parasitics.
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 }
+set setup_options [list -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(GRT_REPAIR_PASSES) \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning]
+repair_timing -setup {*}$setup_options
+
+# Edits that add cells need a parasitics source for the nets that they make. Without one every
+# new net was timed with pin loads alone, and on the sixth pass repair_design drove 1,030 um of
+# u_cand's BIST address with a sg13g2_buf_1 (1.72 ns). The placement estimate goes in first,
+# and the SPEF is read again over it for every routed net.
+estimate_parasitics -placement
+read_parasitics
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(GRT_REPAIR_PASSES) \
-  -skip_buffering -skip_buffer_removal -skip_gate_cloning
+
+# MACRO OUTPUTS
+# repair_design can neither size a macro nor buffer a two-pin net from it, so an SRAM output
+# over its own capacitance limit gets a buffer at the pin.
+set macro_output_buffer sg13g2_buf_4
+set macro_buffers 0
+report_check_types -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_capacitance.rpt
+set report [open $::env(REPORTS_DIR)/5_3_eco_capacitance.rpt]
+foreach line [split [read $report] "\n"] {
+  set pin_name [lindex $line 0]
+  if {![string match */* $pin_name]} {
+    continue
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} {
+    continue
+  }
+  set pin_box [$iterm getBBox]
+  set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  insert_buffer -buffer_cell $macro_output_buffer -net [get_nets -of_objects [get_pins $pin_name]] \
+    -location [list $x $y] -buffer_name macro_output_buffer_$macro_buffers
+  incr macro_buffers
+}
+close $report
+puts "ECO: $macro_buffers macro outputs buffered"
+
+# The buffers above can cost setup again.
+repair_timing -setup {*}$setup_options
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # LEGALIZATION
