@@ -303,18 +303,37 @@ cell limit                 the locked limit of 64,000 cells is looser     none
 Hand-off views
 --------------
 
-The hand-off script builds these views from the routed database of the named run and puts them in the package.
+``make views`` builds the views from the final database of the signed-off variant into ``build/views`` and reads
+each one back: the LEF and the three Liberty files in OpenROAD, and the netlist in Yosys against the kit's cell and
+macro Liberty. A view that does not read back stops the target. ``make package`` adds the package team's set in
+``build/package``: the GDS, the pad map (CSV and a table), power by group at peak and at 1.25 times, the supply
+pads' currents and the IR and current-density maps.
 
 ====================================== =========================================================================
-view                                   contents
+view                                   contents, and what it leaves out
 ====================================== =========================================================================
-GDS                                    the whole die with pad ring, seal ring and fill, macros and kit cells
+``brx_chip.gds``                       the whole die with pad ring, seal ring and fill, macros and kit cells
                                        merged
-LEF abstract                           die outline, bond pads as pins on TopMetal2, and obstructions
-Liberty, slow, typical and fast        timing of the chip at its pins at the three corners
-netlist with supply pins               the final netlist with VDD, VSS, IOVDD and IOVSS connections, for LVS and
-                                       power-aware simulation
-netlist without supply pins            the same netlist for timing and gate-level simulation
-SPEF per corner                        the sign-off extraction at slow (max RC), typical and fast (min RC)
-SDC per mode                           the constraints of func, bist, shift and capture
+``brx_chip.lef``                       the 2,645 um square, 55 pins on TopMetal2 (51 signal bond pads and the
+                                       VDD, VSS, IOVDD and IOVSS bond pads), one obstruction from 70 to
+                                       2,575 um on every layer. No internal shapes; the obstruction also
+                                       covers the pin areas
+``brx_chip_<corner>.lib``              function-mode timing at the pins at slow, typical and fast, each
+                                       written in a session with only that corner loaded, with the SDC's 5%
+                                       derates and propagated clocks. No scan or BIST mode, no power and no
+                                       supply pins
+``brx_chip.v``, ``brx_chip.pg.v``      the final netlist, the second with supply connections. Fillers, pad
+                                       spacers, corner cells and bond pads are left out, antenna diodes are
+                                       kept. The supply netlist is checked only for the same cell counts as
+                                       the other
+``brx_chip_<corner>.spef``             the sign-off extraction at slow (max RC), typical and fast (min RC). The
+                                       GDS fill is not in it
+``brx_chip_<mode>.sdc``                func, bist, shift and capture, written back by OpenROAD after reading
+                                       the mode's file. func and bist are large, because the bound on the scan
+                                       inputs names about 9,300 pins
 ====================================== =========================================================================
+
+No kit document gives a current rating for the supply pads. The package's power report therefore gives a metal
+limit from the pad's supply pin at its bond-pad edge and the technology LEF's DC current densities (2,730 mA per
+pad, the worst pad at about 1% of it). That is not a pad or bond-wire rating, and the package team should apply
+its own.
