@@ -21,6 +21,11 @@ fifth pass, hold 0.1   GRT    -4.894 ns       -320 ns    +0.10 ns  0        --  
 sixth pass, first try  CTS    -1.064 ns       -23.6 ns   +0.09 ns  --       --       --    --    sixth_pass.rst
 sixth pass, 40 um grid GRT    -1.784 ns       -160 ns    -0.04 ns  0        --       --    --    sixth_pass.rst
 sixth pass, sign-off   GDS    -0.223 ns       -0.68 ns   -0.28 ns  0        2        32.6k 57%   sixth_pass.rst
+ECO on sixth pass      timing -0.079 ns       -0.135 ns  +0.06 ns  --       --       --    --    eco_stage.rst
+seventh, three rounds  CTS    -0.375 ns       --         --        --       --       --    --    seventh_pass.rst
+seventh pass, tree     CTS    -0.188 ns       -0.19 ns   +0.139 ns --       --       --    --    seventh_pass.rst
+seventh, Metal2 0.65   GRT    --              --         --        6        --       --    --    seventh_pass.rst
+seventh, Metal2 0.6    GRT    --              --         --        7        --       --    --    seventh_pass.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
 On placed rows, hold is with ideal clocks before any hold repair; sign-off rows give sign-off's worst hold over

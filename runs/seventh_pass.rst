@@ -1,0 +1,67 @@
+Seventh pass
+============
+
+The seventh pass set out to close the sixth pass's open classes at their causes (setup through the bank's turn
+multiplexer, scan-test hold, one SRAM output's load, clock-pin slew, global density and the hot supply rails) and
+to put the ECO stage into ``make signoff``. Each try ran ``make signoff`` in a fresh clone of the commit named,
+beside the working checkout, at 6 threads (14 from global route on). Later tries seeded their build folder with
+an earlier try's databases of the stages whose inputs had not changed, which the content stamps confirm: make
+started each at the first stage whose inputs differed.
+
+Changes
+-------
+
+RTL, each with its reason in the specification's "RTL freeze" list. The bench gave the same report lines as the
+sixth pass's RTL in every run after each change:
+
+- The channels' kind takes no input from the bank. A finished channel at the head of the done queue, and one with
+  its record pending, show REPORT with the fields of both outcomes (read word 66 bits), and the bank settles the
+  kind after its word register from the decoder request and record slot as they stood at the turn. The kind
+  decodes a one-hot copy of the step.
+- The channels qualify the loop filter's frequency and dot-product results a cycle ahead, in registers of their
+  own, from the filter's next flags.
+
+Flow and constraints:
+
+- Clock-path transition limit of 0.23 ns at slow in every mode's SDC, and a repair of the tree to it
+  (``runs/clock_slew.rst``).
+- SRAM capture cells start at their pins after global placement (1,056 cells moved on the first try).
+- The ECO stage in ``make signoff`` (``runs/eco_stage.rst``) and the computed fill (``runs/density_budget.rst``),
+  each tried on the sixth pass's layout.
+
+Tries
+-----
+
+============================== ======== ======================== ======================= ==========================
+try (commit)                   placed   after the tree           global route            outcome
+============================== ======== ======================== ======================= ==========================
+a2bc309                        --       --                       --                      stopped in placement for
+                                                                                         the RTL change
+57324b5, tree repair in three  -0.96 ns -0.375 ns                --                      stopped: 1.4 ns of skew
+rounds                                                                                   from buffer chains
+480dc6e, one-pass tree repair  -0.39 ns -0.188 ns (TNS -0.19)    6 gcells overflow       stopped by the flow
+237dbd2, Metal2 derate 0.6     (seed)   (seed)                   7 gcells overflow       stopped by the flow
+b1c0696, channel region        (seed)   (seed)                   --                      stopped: the region
+adjustment                                                                                       adjustment lowered the
+                                                                                         channel's capacity
+e5b3679, Metal2 0.55, Metal4   (seed)   (seed)                   see below               see below
+0.05
+============================== ======== ======================== ======================= ==========================
+
+Placed figures are the flow's own after setup repair; "after the tree" is after the tree stage's repair. The
+sixth pass read -0.27 ns placed and +0.037 ns after the tree.
+
+The RTL change did what it was for: after the tree, no path into the bank's read word or record take is among the
+worst. The worst paths of the 480dc6e tree run from the loop filter's internal stage registers into its symbol
+output (``sym_wr_data``), whose register sits next to the symbol buffer behind six wire buffers, and from the
+filter's frequency flag into the channels' frequency registers.
+
+Global route
+------------
+
+Every overflow lay in one row of gcells, y 1,346 to 1,354 um, across the 315 um channel between ``u_ring0`` and
+``u_sym1``. At that height the channel is the only way between the upper and the lower core: ``u_ring0`` reaches
+the core's west edge and ``u_sym1`` its east edge, and only Metal2 and Metal4 run vertically there (usage 19% over
+the die). On this placement channels 0 to 3 lie in the upper core and channels 4 to 9, the bank and the loop
+filter below and around the channel, so the read-word and result traffic crosses it. The sixth pass routed the
+same floorplan with no overflow.
