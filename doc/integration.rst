@@ -56,8 +56,12 @@ south u_pad_reserved_south_0, u_pad_reserved_south_1, u_pad_vdd_south_0, u_pad_v
 ===== =================================================================================================
 
 Pads are spread evenly between the corner cells of each side, about 116 um apart (122 um on the south side). The
-final pad map, with pad and bond pad coordinates and nets, is generated from the routed database and is in the
-package. It takes precedence over the order above if the two ever differ.
+pad map below is generated from the routed database by ``make package`` and copied here by ``make pad-map-doc``
+(this copy is from the sixth pass). It gives each site's bond-pad centre in die coordinates, and it takes
+precedence over the order above if the two ever differ. The reserved sites have no bond pad, so their centre is
+taken from the bonded pads on the same side.
+
+.. include:: pad_map.rst
 
 Clocks and board timing
 -----------------------

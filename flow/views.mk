@@ -74,3 +74,8 @@ $(PACKAGE)/power.txt $(PACKAGE)/supply_pads.csv &: $(PACKAGE)/inputs $(PACKAGE)/
 
 $(PACKAGE)/%.png: $(PACKAGE)/inputs
 	cp $(OWN_IR)/$*.png $@
+
+# The integration notes include the package's pad map table
+.PHONY: pad-map-doc
+pad-map-doc: $(PACKAGE)/pad_map.rst
+	cp $< doc/pad_map.rst
