@@ -44,8 +44,8 @@ rounds                                                                          
 b1c0696, channel region        (seed)   (seed)                   --                      stopped: the region
 adjustment                                                                                       adjustment lowered the
                                                                                          channel's capacity
-e5b3679, Metal2 0.55, Metal4   (seed)   (seed)                   see below               see below
-0.05
+e5b3679, Metal2 0.55, Metal4   (seed)   (seed)                   no overflow, -0.330 ns  routed with no violation;
+0.05                                                             after repair            see below
 ============================== ======== ======================== ======================= ==========================
 
 Placed figures are the flow's own after setup repair; "after the tree" is after the tree stage's repair. The
@@ -65,3 +65,27 @@ the core's west edge and ``u_sym1`` its east edge, and only Metal2 and Metal4 ru
 the die). On this placement channels 0 to 3 lie in the upper core and channels 4 to 9, the bank and the loop
 filter below and around the channel, so the read-word and result traffic crosses it. The sixth pass routed the
 same floorplan with no overflow.
+
+With Metal2 at 0.55 and Metal4 at 0.05 (e5b3679) the first route had no overflow at 16.8% usage. Before repair it
+read -2.33 ns: one bit of the read word ran through an ``and2_1`` and an ``a21oi_1`` into 0.22 pF each, from
+channel 5 about a millimetre away, which repair then buffered. After repair the stage ended at -0.330 ns (hold
++0.297 and +0.117 ns); the sixth pass ended there at -0.322 ns. Detailed routing at 14 threads ended with no
+violation.
+
+Routed base
+-----------
+
+The finishing stage's own extraction of the routed base reads setup -0.419 ns (TNS -1.38 ns) and hold -0.030 ns
+(slow) and -0.119 ns (fast); the sixth pass read +0.034 ns there. The worst paths end in the new high bits of the
+bank's read word and in the channels' step registers:
+
+- ``g_channel[5].u_channel.state[1]`` to ``u_channel_bank.word[63]``: eight gates and seventeen wire buffers, the
+  wire from channel 5 to the word register about 1.5 mm, and the word register clocked 0.42 ns before the
+  channel. Channel 5 lies at the south end of the bank's spread, across the channel between ``u_ring0`` and
+  ``u_sym1`` from the word registers.
+- ``g_channel[2].u_channel.step_hot[0]`` and the step registers of channel 9: the step's own update logic, which
+  the one-hot copy now loads twice.
+
+So the read word's logic depth is no longer the limit, but its wires are: the channels spread over 1,000 um on
+both sides of the only vertical passage at that height. Placing the bank, the loop filter and the channels in one
+region is the next structural step.
