@@ -499,10 +499,22 @@ estimate_parasitics -placement
 report_clock_skew
 report_corners "after the tree"
 
+# Legalization moves clock gates and sinks, so the nets still over the target are repaired once
+# more: on the seventh pass two gated request clocks read 0.36 and 0.38 ns here, and sign-off
+# found 195 ps at typical on their registers.
 set slow_nets [slow_clock_nets $::env(CLOCK_SLEW_TARGET)]
 puts "Clock-path slew after legalization: [dict size $slow_nets] nets over $::env(CLOCK_SLEW_TARGET) ns"
-dict for {name slew} $slow_nets {
-  puts [format "  %s %.3f ns" $name $slew]
+if {[dict size $slow_nets] > 0} {
+  dict for {name slew} $slow_nets {
+    repair_clock_slew $name $slew
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set slow_nets [slow_clock_nets $::env(CLOCK_SLEW_TARGET)]
+  puts "Clock-path slew after the second repair: [dict size $slow_nets] nets over $::env(CLOCK_SLEW_TARGET) ns"
+  dict for {name slew} $slow_nets {
+    puts [format "  %s %.3f ns" $name $slew]
+  }
 }
 
 # TIMING REPAIR

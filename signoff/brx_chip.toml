@@ -158,10 +158,10 @@ reason = "port-B read data reaches the BIST comparator, which loads it only in a
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_host_tx.*", "u_core.u_report_fifo.read_bin", "u_core.u_report_fifo.u_write_sync.q"]
+from = ["u_core.u_host_tx.*", "u_core.u_report_fifo.read_bin", "u_core.rfifo_b_addr", "u_core.u_report_fifo.u_write_sync.q"]
 to = ["u_core.u_rfifo.*"]
 modes = ["bist"]
-reason = "in a BIST run port B of u_rfifo is on core_clk, and the host transmitter has acknowledged the quiesce request and holds its read controls idle until BIST ends and port B is back on host_clk"
+reason = "in a BIST run port B of u_rfifo is on core_clk, and the host transmitter has acknowledged the quiesce request and holds its read controls idle until BIST ends and port B is back on host_clk; synthesis may name bits of the read pointer after the core's rfifo_b_addr"
 
 [[crossing]]
 scheme = "static"
