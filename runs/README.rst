@@ -26,10 +26,11 @@ seventh, three rounds  CTS    -0.375 ns       --         --        --       --  
 seventh pass, tree     CTS    -0.188 ns       -0.19 ns   +0.139 ns --       --       --    --    seventh_pass.rst
 seventh, Metal2 0.65   GRT    --              --         --        6        --       --    --    seventh_pass.rst
 seventh, Metal2 0.6    GRT    --              --         --        7        --       --    --    seventh_pass.rst
+seventh pass, sign-off GDS    -0.257 ns       -0.47 ns   +0.086 ns 0        0        33.8k 58%   seventh_pass.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
 On placed rows, hold is with ideal clocks before any hold repair; sign-off rows give sign-off's worst hold over
 every mode and corner, and rows stopped at global route give the flow's own figures there. Utilization here is the tool's own figure over the whole core; the
 project's measure, which leaves out the keep-out, is in the floorplan check.
 
-``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the sixth pass's.
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the seventh pass's.

@@ -42,7 +42,7 @@ rounds                                                                          
 480dc6e, one-pass tree repair  -0.39 ns -0.188 ns (TNS -0.19)    6 gcells overflow       stopped by the flow
 237dbd2, Metal2 derate 0.6     (seed)   (seed)                   7 gcells overflow       stopped by the flow
 b1c0696, channel region        (seed)   (seed)                   --                      stopped: the region
-adjustment                                                                                       adjustment lowered the
+adjustment                                                                               adjustment lowered the
                                                                                          channel's capacity
 e5b3679, Metal2 0.55, Metal4   (seed)   (seed)                   no overflow, -0.330 ns  routed with no violation;
 0.05                                                             after repair            see below
@@ -89,3 +89,47 @@ bank's read word and in the channels' step registers:
 So the read word's logic depth is no longer the limit, but its wires are: the channels spread over 1,000 um on
 both sides of the only vertical passage at that height. Placing the bank, the loop filter and the channels in one
 region is the next structural step.
+
+ECO and sign-off
+----------------
+
+``make signoff`` (e5b3679, clone ``clean7f``, build seeded with the 480dc6e try's databases up to the hold stages,
+whose inputs are the same) then ran the ECO on sign-off's extraction of the base. Sign-off's extraction read the
+base at -1.081 ns, against -0.419 ns from the flow's own. The ECO's test-mode session added 102 hold buffers, its
+sizing passes reached -0.062 ns on its own parasitics, no SRAM output was over its limit, and 400 nets were routed
+again with no violation. The flow's extraction of the ECO's result read setup +0.086 ns and hold +0.287 and
++0.068 ns.
+
+The sign-off command (``build/signoff_full`` of that clone, recorded in ``runs/signoff.csv``) ended
+``SIGNOFF FAIL``: 26 checks passed, crossings failed, slack and clocks open.
+
+=============================== ======================================== ========================================
+figure                          sixth pass (57ef240)                     seventh pass (e5b3679, ECO)
+=============================== ======================================== ========================================
+setup, func and bist, slow      -0.223 ns, 6 endpoints, TNS -0.68 ns     -0.257 ns, 5 endpoints, TNS -0.47 ns
+hold, every mode and corner     -0.275 ns (shift and capture, slow)      +0.086 ns (fast); shift and capture
+                                                                         +0.176 ns at slow
+clock-pin slew at typical       168.65 ps, 2 pins                        195.18 ps, 3 pins
+electrical                      1 capacitance (A_DOUT[62], 68 of 64 fF)  pass
+DRC                             GatPoly and Metal2 global density        pass (no marker)
+LVS, routing, antenna           pass                                     pass
+crossings                       pass                                     fail, see below
+power (typical, sustained)      101.05 mW                                104.25 mW
+logic cells                     32,592                                   33,830
+mutants, general and control    26 of 30, 16 of 20                       26 of 30, 16 of 20
+coverage, lines and branches    99.56%, 98.85%                           99.46%, 98.74%
+=============================== ======================================== ========================================
+
+- Setup. The five endpoints are the read word's bits 38, 59 and two of the loop filter's symbol outputs, and the
+  candidate pop: ``g_channel[0].u_channel.state[1]`` to ``word[38]`` at -0.257 ns, ``cand_data[1]`` to
+  ``cand_pop`` at -0.117 ns, ``turn_count[0]`` to ``word[59]`` at -0.086 ns. The sixth pass's endpoints (the old
+  kind logic) are gone; what is left is wire between the channels and the bank.
+- Clocks. The three pins lie behind the decoder's and the bank's gated request clocks, the two nets that the tree
+  stage reported over its target after legalization. The tree stage now repairs such nets once more (dc6cd57);
+  that is not yet run.
+- Crossings. In bist, eight crossings from ``u_core.rfifo_b_addr`` into ``u_rfifo`` had no entry: synthesis named
+  bits of the report FIFO's read pointer after the core's ``rfifo_b_addr``, while the listed static BIST crossing
+  names ``u_report_fifo.read_bin``. The list now names both (dc6cd57), and ``signoff run --only crossings`` on this
+  same database with it passed (17 of 17).
+- Logic cells rose by 1,238 with the 66-bit read word and the channels' new registers, to 33,830 against the
+  planned 32,000. Nine channels would fall further short, so NUM_CHANNELS stays at 10.

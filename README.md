@@ -7,15 +7,16 @@ link. The core runs at 138.72 MHz with nine SRAM macros and about 32,500 logic c
 design is described in `doc/plan.rst` (the specification), `doc/interface.rst` (pins, packets, registers and
 reports) and `doc/design_review.rst`.
 
-![brx_chip, sixth pass: the nine SRAM macros and the keep-out (red) in the 1,885 um core, inside the pad ring](runs/layout.png)
+![brx_chip, seventh pass: the nine SRAM macros and the keep-out (red) in the 1,885 um core, inside the pad ring](runs/layout.png)
 
-The picture is made by `make readme-picture` from the routed database of the sixth pass (commit 57ef240).
+The picture is made by `make readme-picture` from the final database of the seventh pass (commit e5b3679).
 
-The chip is not signed off. The last complete `make signoff`, the sixth pass (`runs/sixth_pass.rst`, commit
-57ef240, from a clean checkout), ended `SIGNOFF OPEN`. The seventh pass (`runs/seventh_pass.rst`) changed the RTL,
-the clock tree, the ECO stage and the fill to close its open classes, and had not finished its sign-off when this
-was written; its figures from the stages it reached are in its record. Where a fix was judged on the sixth pass's
-layout before the new pass, the table names that run.
+The chip is not signed off. The last `make signoff`, the seventh pass (`runs/seventh_pass.rst`, commit e5b3679,
+with the ECO stage in it), ended `SIGNOFF FAIL`: 26 checks passed, including DRC, LVS, hold in every mode and
+corner, and electrical; setup (-0.257 ns) and the clock-pin slew at typical (195 ps on three pins) are open, and
+crossings failed on a naming gap in the crossing list that a later commit closes (dc6cd57; the crossings check
+then passed on the same database). Its build was seeded with the placement and tree of an earlier try of the same
+inputs, so it was not a run from an empty build folder.
 
 ## Targets
 
@@ -25,44 +26,38 @@ Figures at the slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup unce
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, sign-off (func, slow) | no negative slack | -0.223 ns, 6 endpoints, TNS -0.68 ns | sixth pass |
-| core clock, sign-off with the ECO | no negative slack | -0.079 ns, 2 endpoints | ECO stage on the sixth pass, sign-off timing only (`runs/eco_stage.rst`) |
-| core clock after the tree (flow's figure) | no negative slack | -0.188 ns, TNS -0.19 ns (sixth pass +0.037 ns) | seventh pass, commit 480dc6e |
-| hold, sign-off, every mode and corner | no negative slack | function met; shift and capture -0.275 ns at slow | sixth pass |
-| hold with the ECO | no negative slack | +0.060 ns worst, shift and capture +0.229 ns | ECO stage on the sixth pass |
-| clock-pin slew at typical | 150 ps | 168.65 ps on 2 pins | sixth pass |
-| clock-path transition at slow (own script) | 0.23 ns | 25 pins over, worst 0.633 ns (limit new) | sixth pass database, own script |
-| cycles per sample, sustained run | at most 17 | 17 | bench `workload`, this commit's RTL |
-| decode latency, 248-bit burst | at most 4,096 cycles | 1,443 | bench `long_burst`, this commit's RTL |
-| logic cells | about 32,000 | 32,592 at NUM_CHANNELS = 10 | sixth pass (sign-off figure) |
-| core utilization at placement | 52% | 53.2% of the core less the keep-out | sixth pass, floorplan check |
-| die area | at most 6,996,100 um2 (locked goal) | 6,996,025 um2 (2,645 um square) | sixth pass |
-| static IR drop at 1.25 x power | 24 mV per rail | sustained 5.67 mV VDD, 6.44 mV VSS; BIST 4.24 / 4.91 mV | sixth pass, own script |
-| supply current density | 70% of the DC limit | rail 42.6% VDD, 43.9% VSS; rail by via stacks 51.1% / 57.0% | sixth pass, own script of this commit (`runs/ir_band.rst`) |
-| global density (DRC) | kit minimums | GatPoly 17.72%, Metal2 38.67%; no marker | sixth pass GDS with this commit's fill (`runs/density_budget.rst`) |
-| LVS | clean | clean | sixth pass |
-| gate-level simulation | every run, both netlists, random starts | 24 of 24 | sixth pass |
+| core clock, sign-off (func and bist, slow) | no negative slack | -0.257 ns, 5 endpoints, TNS -0.47 ns | seventh pass (sixth: -0.223 ns) |
+| hold, sign-off, every mode and corner | no negative slack | +0.086 ns worst (fast); shift and capture +0.176 ns | seventh pass |
+| clock-pin slew at typical | 150 ps | 195.18 ps on 3 of 9,787 pins | seventh pass |
+| electrical (slew, capacitance, fanout) | kit and SDC limits | pass | seventh pass |
+| cycles per sample, sustained run | at most 17 | 17 | seventh pass, bench `workload` |
+| decode latency, 248-bit burst | at most 4,096 cycles | 1,443 | seventh pass, bench `long_burst` |
+| logic cells | about 32,000 | 33,830 at NUM_CHANNELS = 10 | seventh pass (sign-off figure) |
+| die area | at most 6,996,100 um2 (locked goal) | 6,996,025 um2 (2,645 um square) | seventh pass |
+| power, sustained run (typical) | -- | 104.25 mW (33.1 mW of it the four unconnected reserved pads' model) | seventh pass |
+| static IR drop at 1.25 x power | 24 mV per rail | see `runs/seventh_pass.rst` (own script); sign-off 5.16 mV | seventh pass |
+| supply current density | 70% of the DC limit | see `runs/seventh_pass.rst` (own script) | seventh pass |
+| DRC, including global density | no marker | none (GatPoly and Metal2 from the computed fill) | seventh pass |
+| LVS, routing, antennas | clean | clean | seventh pass |
+| gate-level simulation | every run, both netlists, random starts | 24 of 24 | seventh pass |
 | memory BIST on the final netlist | every macro | pass line on all nine; a stuck cell fails its macro alone | sixth pass netlist, `make gate-bist` |
-| bench coverage | 90% lines and branches | 99.56% and 98.85% | sixth pass |
-| bench mutants | 85% general, 70% control | 26 of 30, 16 of 20 | this commit's RTL (sign-off mutants check) |
-| scan shift, four-state | every chain, no unknown control output | pass, pass | sixth pass, own scripts |
+| bench coverage | 90% lines and branches | 99.46% and 98.74% | seventh pass |
+| bench mutants | 85% general, 70% control | 26 of 30, 16 of 20 | seventh pass |
 | signal layers (own script) | Metal1 to Metal5 | pass, 52,972 nets | sixth pass database, `make route-layers` |
 
 ## Status
 
 - Closed: specification, interface and review table; reference model and cases; RTL at full size, frozen with the
   outline; the bench with coverage and the mutant bars; the noise-alone run (no report on noise may pass its CRC);
-  gate-level simulation of both netlists from random starts; memory BIST on the routed netlist; crossings; LVS;
-  power and IR at sign-off; hand-off views and the package set (`make views`, `make package`); integration
-  notes (`doc/integration.rst`); the flow from RTL to GDS with hold repair in scan test and in BIST, and the ECO
+  gate-level simulation of both netlists from random starts; memory BIST on the routed netlist; LVS; DRC with the
+  global densities; hold in every mode; electrical; power and IR at sign-off; hand-off views and the package set
+  (`make views`, `make package`); integration notes (`doc/integration.rst`); the flow from RTL to GDS with the ECO
   stage on sign-off's extraction as the last stage of `make signoff`.
-- Open, each in `signoff/pending` with its figure: setup at sign-off and the clock-pin slew at typical. The
-  sixth pass also missed scan-test hold, one SRAM output's load and the global GatPoly and Metal2 densities. Each
-  of those passed when the new ECO stage and fill were tried on the sixth pass's layout, so their rows are closed,
-  but no complete sign-off has run with them yet.
+- Open, each in `signoff/pending` with its figure: setup at sign-off, now wire-bound between the channels and the
+  bank (the kind logic that bound the sixth pass is gone), and the clock-pin slew at typical behind two gated
+  request clocks. Placing the bank, loop filter and channels in one region is the next structural step for setup.
 - The seventh pass's first global routes overflowed in one row of gcells in the channel between u_ring0 and
-  u_sym1, the only way between the upper and lower core at that height. The route now keeps more Metal2 and
-  Metal4 tracks; its outcome is in `runs/seventh_pass.rst`.
+  u_sym1, the only way between the upper and lower core at that height; Metal2 and Metal4 now keep more tracks.
 - Release 1.0 is not made: it needs a complete `make signoff` from a clean checkout of the release commit.
 - Mutants that survive: an AGC compare bit that cannot change the result (total < 128 reads only bits 8 and 7); the
   port-B switch's gate clock inverted, which shifts port B by half a cycle in BIST, where zero-delay simulation
@@ -79,9 +74,10 @@ Figures at the slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup unce
   an asynchronous-reset register only on an edge, so the bench holds the reset pins high for three sample clocks
   after power-up before they fall; the current-density check's solver ties each cell pin to the rail at 1 mohm,
   which bridges the rail, so neither rail judgement is a proven bound (`runs/ir_band.rst`); the timer in this
-  OpenROAD ignores clock-path transition limits, so the flow and the own script apply them; the sign-off power
-  gives 32.96 mW of its 101.05 mW to the four unconnected reserved pads' typical-only model; the gate-level BIST
-  run has no timing; no kit document rates the supply pads' current.
+  OpenROAD ignores clock-path transition limits, so the flow and the own script apply them; sign-off's extraction
+  read the seventh pass's routed base 0.66 ns worse than the flow's own; the sign-off power gives 33.1 mW of its
+  104.25 mW to the four unconnected reserved pads' typical-only model; the gate-level BIST run has no timing; no kit
+  document rates the supply pads' current; logic cells are 5.7% over the planned 32,000.
 
 ## Tools
 
