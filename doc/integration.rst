@@ -6,10 +6,11 @@ Ngauruhoe-BRX integration notes
 138.72 MHz. It takes two beams of samples with their forwarded clock from a down-converter and talks to a host
 over a byte-wide link. A receiver card carries several chips, one per pair of inbound beams.
 
-We give here what the package and card designers need from the block. Figures come from the sixth pass, built by
-``make signoff`` from a clean checkout of commit 57ef240, unless another source is named. That run ended
-``SIGNOFF OPEN``, so the chip is not signed off, and its misses are listed under Open items. Pins, packets and
-registers are specified in the Ngauruhoe-BRX interface note.
+We give here what the package and card designers need from the block. Most figures come from the sixth pass, built
+by ``make signoff`` from a clean checkout of commit 57ef240, and each section names its run. The seventh pass
+(commit e5b3679) ended ``SIGNOFF FAIL`` with setup and one clock slew open, so the chip is not signed off, and its
+misses are listed under Open items. Board timing at the pins, pad currents and the pad map are not yet taken again
+from the seventh pass. Pins, packets and registers are specified in the Ngauruhoe-BRX interface note.
 
 Pads
 ----
@@ -281,27 +282,18 @@ The following figures rest on models rather than on full sign-off data, and we t
 Open items
 ----------
 
-Each item stands in the sign-off pending list with its sixth pass figure.
+Each item stands in the sign-off pending list with its figure from the seventh pass (commit e5b3679, with the ECO
+stage). That pass met hold in every mode and corner, the electrical limits and every DRC rule including the global
+densities, so the sixth pass's scan-test hold, SRAM output load and density items are closed.
 
 ========================== ============================================== ==========================================
-item                       sixth pass                                     effect at integration
+item                       seventh pass                                   effect at integration
 ========================== ============================================== ==========================================
-setup, func and bist       -0.223 ns at slow, 6 endpoints, TNS -0.68 ns,  at slow the worst path passes at a period
-                           from a channel's loop registers into the       0.223 ns longer (134.6 MHz), still above
-                           bank's read word                               16 times smp_clk
-scan-test hold             -0.275 ns at slow, 10 endpoints, from hi_data  the tester must hold hi_data 2.28 ns after
-                           into scan-in pins of u_matched_filter_b1       the core_clk rise, against 2 ns in the SDC
-SRAM output load           u_ring0 A_DOUT[62] drives 68 fF against 64 fF  none at the pins
-                           at slow
-clock-pin slew at typical  168.65 ps against 150 ps on 2 of 9,670 pins    none at the pins
-global density             GatPoly below 15% and Metal2 below 35% over    the GDS carries two global density
-                           the die                                        markers, and every window passes
-top routing layer          the bond pads on TopMetal2 (51 nets) count     none, the router uses no layer above
-                           against the locked Metal5 limit                Metal5
-Metal1 rail, sustained run 71.2% of the DC limit at (1176.1, 1028.2) um   none at the pads, the rail lies in the
-                           against 70%, project's IR script               core
-cell limit                 the locked limit of 64,000 cells is looser     none
-                           than the planned 32,000
+setup, func and bist       -0.257 ns at slow, 5 endpoints, TNS -0.47 ns,  at slow the worst path passes at a period
+                           from a channel's state into the bank's read    0.257 ns longer (133.9 MHz), still above
+                           word                                           16 times smp_clk (130.56 MHz)
+clock-pin slew at typical  195.18 ps against 150 ps on 3 of 9,787 pins,   none at the pins
+                           behind two gated request clocks
 ========================== ============================================== ==========================================
 
 Hand-off views
