@@ -133,3 +133,26 @@ coverage, lines and branches    99.56%, 98.85%                           99.46%,
   same database with it passed (17 of 17).
 - Logic cells rose by 1,238 with the 66-bit read word and the channels' new registers, to 33,830 against the
   planned 32,000. Nine channels would fall further short, so NUM_CHANNELS stays at 10.
+
+Own scripts
+-----------
+
+``make own-checks`` ran after the sign-off command in the same ``make signoff``, on the ECO variant's database:
+
+=========================== ======================================================================================
+script                      result
+=========================== ======================================================================================
+IR and current density,     PASS: drop 6.19 mV VDD, 7.23 mV VSS (limit 24 mV); rail 45.2% VDD, 56.4% VSS; rail by
+sustained (1.25 x 81.2 mW)  via stacks 66.7% VDD at (1020.2 to 1100.2, 967.68) um, 54.3% VSS (bar 70%)
+IR and current density,     PASS: drop 4.08 and 5.80 mV; rail 33.7% and 31.6%; by stacks 29.7% and 35.6%
+BIST
+clock-path slew             FAIL in every mode: 21 pins over 0.23 ns at slow, 8 at typical, 4 at fast. Worst the
+                            two gated request clocks, whose clock gates drive the long wire to their trees' roots
+                            (0.655 and 0.631 ns at slow), then leaf buffer inputs up to 0.34 ns
+four-state, scan shift      PASS, PASS
+signal layers               PASS
+memory BIST, final netlist  PASS on all nine macros (GATE_BIST PASS, eco)
+=========================== ======================================================================================
+
+The maps of both IR runs are in ``runs/ir/`` (``make ir-maps`` from this run's own outputs). The rail by stacks
+reads 66.7% in the sustained run, close to the bar, at the same height as the sixth pass's hot band.

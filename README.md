@@ -35,15 +35,17 @@ Figures at the slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup unce
 | logic cells | about 32,000 | 33,830 at NUM_CHANNELS = 10 | seventh pass (sign-off figure) |
 | die area | at most 6,996,100 um2 (locked goal) | 6,996,025 um2 (2,645 um square) | seventh pass |
 | power, sustained run (typical) | -- | 104.25 mW (33.1 mW of it the four unconnected reserved pads' model) | seventh pass |
-| static IR drop at 1.25 x power | 24 mV per rail | see `runs/seventh_pass.rst` (own script); sign-off 5.16 mV | seventh pass |
-| supply current density | 70% of the DC limit | see `runs/seventh_pass.rst` (own script) | seventh pass |
+| static IR drop at 1.25 x power | 24 mV per rail | sustained 6.19 mV VDD, 7.23 mV VSS; BIST 4.08 / 5.80 mV | seventh pass, own script |
+| supply current density | 70% of the DC limit | rail 45.2% VDD, 56.4% VSS; by via stacks 66.7% / 54.3% (maps in `runs/ir/`) | seventh pass, own script |
+| clock-path transition at slow (own script) | 0.23 ns | 21 pins over, worst 0.655 ns (gated request clocks) | seventh pass, own script |
 | DRC, including global density | no marker | none (GatPoly and Metal2 from the computed fill) | seventh pass |
 | LVS, routing, antennas | clean | clean | seventh pass |
 | gate-level simulation | every run, both netlists, random starts | 24 of 24 | seventh pass |
-| memory BIST on the final netlist | every macro | pass line on all nine; a stuck cell fails its macro alone | sixth pass netlist, `make gate-bist` |
+| memory BIST on the final netlist | every macro | pass line on all nine (a stuck cell fails its macro alone, sixth pass netlist) | seventh pass, `make gate-bist` |
 | bench coverage | 90% lines and branches | 99.46% and 98.74% | seventh pass |
 | bench mutants | 85% general, 70% control | 26 of 30, 16 of 20 | seventh pass |
-| signal layers (own script) | Metal1 to Metal5 | pass, 52,972 nets | sixth pass database, `make route-layers` |
+| signal layers (own script) | Metal1 to Metal5 | pass | seventh pass, `make route-layers` |
+| scan shift, four-state (own scripts) | every chain, no unknown control output | pass, pass | seventh pass |
 
 ## Status
 
@@ -55,7 +57,7 @@ Figures at the slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup unce
   stage on sign-off's extraction as the last stage of `make signoff`.
 - Open, each in `signoff/pending` with its figure: setup at sign-off, now wire-bound between the channels and the
   bank (the kind logic that bound the sixth pass is gone), and the clock-pin slew at typical behind two gated
-  request clocks. Placing the bank, loop filter and channels in one region is the next structural step for setup.
+  request clocks, whose clock gates drive long wires (the own clock-path script fails on them too). Placing the bank, loop filter and channels in one region is the next structural step for setup.
 - The seventh pass's first global routes overflowed in one row of gcells in the channel between u_ring0 and
   u_sym1, the only way between the upper and lower core at that height; Metal2 and Metal4 now keep more tracks.
 - Release 1.0 is not made: it needs a complete `make signoff` from a clean checkout of the release commit.
