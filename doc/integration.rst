@@ -12,7 +12,9 @@ the layout of commit bbb89ab built by ``make signoff`` in a fresh clone with an 
 newer commits as the ECO stage changed, as the eighth pass record in ``runs/`` lists), whose final variant is the
 second ECO round (``eco2``). Each section names its run, and the few figures that still rest on the
 sixth pass say so. The sign-off command passes every check on this layout (``SIGNOFF PASS``, run at commit
-53d7eb1, which only removed two pending rows that no longer covered a miss). What remains open is listed under
+53d7eb1, which only removed two pending rows that no longer covered a miss). Release 1.0 rebuilt this layout
+unchanged: one uninterrupted ``make signoff`` of commit 98e96a7 from an empty build folder gave a byte-identical
+final database and the same sign-off figures (``runs/release_1_0.rst``). What remains open is listed under
 Open items. Pins, packets and registers are specified in the
 Ngauruhoe-BRX interface note.
 
@@ -307,6 +309,9 @@ own clock-path transition  0.310 ns against the SDC's 0.23 ns at slow on  none a
                            of buffers in the core_clk tree, mostly on the typical (133.22 ps)
                            nets into leaf buffers. At typical 4 pins
                            reach 0.257 ns, and at fast none is over
+antenna, stricter deck     one net into ``u_ring0`` ``A_ADDR[6]`` at a    none at the pins; sign-off's antenna
+(probe, not sign-off)      cumulative ratio of 221 against 200 when no    check passes it (``runs/antenna_strict.rst``)
+                           driver counts as a diode
 ========================== ============================================== ==========================================
 
 Hand-off views

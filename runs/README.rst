@@ -30,6 +30,7 @@ seventh pass, sign-off GDS    -0.257 ns       -0.47 ns   +0.086 ns 0        0   
 ECO trials, seventh    timing -0.707 ns       -1.77 ns   -0.433 ns --       --       --    --    eco_stage.rst
 eighth, 585a6cf        GDS    -0.015 ns       -0.015 ns  --        0        not run  33.8k 58%   eighth_pass.rst
 eighth pass, sign-off  GDS    +0.024 ns       0          +0.097 ns 0        0        33.8k 58%   eighth_pass.rst
+release 1.0, clean10   GDS    +0.024 ns       0          +0.097 ns 0        0        33.8k 58%   release_1_0.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
 On placed rows, hold is with ideal clocks before any hold repair; sign-off rows give sign-off's worst hold over

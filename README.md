@@ -11,21 +11,18 @@ reports) and `doc/design_review.rst`.
 
 The picture is made by `make readme-picture` from the final database of the eighth pass (commit bbb89ab).
 
-The chip is signed off: the sign-off command ended `SIGNOFF PASS` (29 checks passed, five not applicable) on the
-eighth pass's final layout (`runs/eighth_pass.rst`). That layout was built by `make signoff` in a fresh clone
-with an empty build folder; the run was restarted on newer commits four times as the ECO stage changed, at stage
-boundaries or early in a stage, and every stage that a restart kept had the same inputs on both commits. The
-`make signoff` of bbb89ab itself ended `SIGNOFF FAIL` only because two pending rows (setup and clock-pin slew) no
-longer covered a miss; with the rows removed (53d7eb1), the sign-off command on the same build passed. The
-project's own clock-path transition check at slow fails on nine buffer inputs of the clock tree and stays in
-`signoff/pending`. `signoff run --release` on the same build passes at the release candidate 5ccab2a (30 checks);
-one uninterrupted `make signoff` of that commit from an empty build has not yet been run, so the release is not
-tagged. The release record is `runs/release_1_0.rst`.
+The chip is signed off. Release 1.0 (tag `v1.0`) was built from commit 98e96a7; the tagged commit adds only this
+record. One uninterrupted `make signoff` of 98e96a7, in a fresh clone with an empty build folder at 8 threads (clone `clean10`, 3 h 6 min), ended
+`SIGNOFF PASS` (29 checks passed, five not applicable), and `signoff run --release` on that build passed
+(30 checks passed). Its final database is byte-identical to the eighth pass's (`runs/eighth_pass.rst`), so every figure
+below is both runs'. The project's own clock-path transition check at slow fails on nine buffer inputs of the clock
+tree and stays in `signoff/pending`; every other own check passes. The release record is `runs/release_1_0.rst`.
 
 ## Targets
 
 Figures at the slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup uncertainty, from the runs named
-(records in `runs/`). The eighth pass is the final layout of commit bbb89ab and its sign-off run at 53d7eb1. The RTL and the outline are frozen (core 1,885 um, die 2,645 um). The specification's section
+(records in `runs/`). The eighth pass is the final layout of commit bbb89ab, which release 1.0 (98e96a7) rebuilt
+unchanged. The RTL and the outline are frozen (core 1,885 um, die 2,645 um). The specification's section
 "RTL freeze" lists each change made since, with its reason.
 
 | target | specification | measured | run |
@@ -85,7 +82,10 @@ Figures at the slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup unce
   which bridges the rail, so neither rail judgement is a proven bound (`runs/ir_band.rst`); the timer in this
   OpenROAD ignores clock-path transition limits, so the flow and the own script apply them; sign-off's extraction
   read the eighth pass's routed base 0.38 ns worse than the flow's own, which the two ECO rounds absorb, and the second round's own view of its result (+0.096 ns) was 72 ps better than sign-off's; useful skew hangs chains of up to five buffers on register clocks (173 registers in the first ECO round, 15 in the second); the sign-off power gives 33.08 mW of its
-  104.69 mW to the four unconnected reserved pads' typical-only model; the gate-level BIST run has no timing; no kit
+  104.69 mW to the four unconnected reserved pads' typical-only model; the gate-level BIST run has no timing; a
+  stricter copy of the kit's antenna deck, which counts no driver as a diode, run once on the final GDS, marks one
+  net into `u_ring0`'s `A_ADDR[6]` at a cumulative ratio of 221 against 200, which sign-off's deck passes
+  (`runs/antenna_strict.rst`); no kit
   document rates the supply pads' current; logic cells are 5.7% over the planned 32,000.
 
 ## Tools
