@@ -101,31 +101,38 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/gds.sum
 
 # ECO
 # The ECO patches a routed database into a variant of its own, which is then finished and
-# streamed like the base. It runs in two rounds, each on sign-off's extraction of its source:
-# eco patches the base, and eco2 patches eco, so that the second round repairs what the first
-# round's new routes left, as sign-off reads them. Sign-off's extraction of a variant is a run of
+# streamed like the base. It runs in three rounds, each on sign-off's extraction of its source:
+# eco patches the base, eco2 patches eco, so that the second round repairs what the first
+# round's new routes left, as sign-off reads them, and eco3 patches eco2 with repeaters on the
+# clock nets that detour round the macro rows as well (flow/eco_clock.tcl, DETOURS). The
+# repeaters go into the last round alone, since they are placed on the routed path of a net,
+# which an earlier round's rerouting can move. Sign-off's extraction of a variant is a run of
 # its parasitics check, one SPEF a corner.
 VARIANT_RESULTS = $(WORK)/results/ihp-sg13g2/brx_chip/$(1)
 ECO_RESULTS = $(call VARIANT_RESULTS,eco)
 SIGNOFF_BASE = build/signoff_base
+ECO_DETOUR_ROUND ?= 400
 define eco_round
-# $(1): the round's variant, $(2): its source variant, $(3): sign-off's extraction of the source
+# $(1): the round's variant, $(2): its source variant, $(3): sign-off's extraction of the source,
+# $(4): the shortest routed clock path (um) that gets a detour repeater, empty for none
 $(3)/parasitics/slow_1p08V_125C.spef: $(call VARIANT_RESULTS,$(2))/6_final.odb
 	signoff run signoff/brx_chip.toml -D work=$(WORK) -D variant=$(2) --only parasitics --out $(3)
 $(call VARIANT_RESULTS,$(1))/5_2_route.odb: $(call VARIANT_RESULTS,$(2))/6_final.odb $(STAMPS)/eco.sum \
   $(3)/parasitics/slow_1p08V_125C.spef
 	rm -f $(call VARIANT_RESULTS,$(1))/6_final.*
 	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
-	  ECO_SOURCE=$(CURDIR)/$(call VARIANT_RESULTS,$(2))/6_final.odb ECO_SPEF_DIR=$(CURDIR)/$(3)/parasitics ECO_NAME=$(1)
+	  ECO_SOURCE=$(CURDIR)/$(call VARIANT_RESULTS,$(2))/6_final.odb ECO_SPEF_DIR=$(CURDIR)/$(3)/parasitics ECO_NAME=$(1) \
+	  ECO_DETOUR_LENGTH=$(4)
 $(call VARIANT_RESULTS,$(1))/6_final.gds: $(call VARIANT_RESULTS,$(1))/5_2_route.odb $(STAMPS)/finish.sum $(STAMPS)/gds.sum
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(1) -o $$< finish gds
 $(call VARIANT_RESULTS,$(1))/6_final.odb $(call VARIANT_RESULTS,$(1))/6_final.v: $(call VARIANT_RESULTS,$(1))/6_final.gds
 	@test -f $$@
 endef
-eco: $(call VARIANT_RESULTS,eco2)/6_final.gds
+eco: $(call VARIANT_RESULTS,eco3)/6_final.gds
 ifeq ($(FLOW_VARIANT),base)
-$(eval $(call eco_round,eco,base,$(SIGNOFF_BASE)))
-$(eval $(call eco_round,eco2,eco,build/signoff_eco))
+$(eval $(call eco_round,eco,base,$(SIGNOFF_BASE),))
+$(eval $(call eco_round,eco2,eco,build/signoff_eco,))
+$(eval $(call eco_round,eco3,eco2,build/signoff_eco2,$(ECO_DETOUR_ROUND)))
 endif
 
 # CHECKS
@@ -160,7 +167,7 @@ ci: model-test
 # The whole flow to the routed base, the ECO on sign-off's extraction of it, the ECO's GDS, the sign-off command
 # in every mode, then the project's own checks. Both are run even if the first fails, and the target fails if
 # either does. SIGNOFF_VARIANT=base signs off the base layout without the ECO.
-SIGNOFF_VARIANT ?= eco2
+SIGNOFF_VARIANT ?= eco3
 signoff: $(WORK)/results/ihp-sg13g2/brx_chip/$(SIGNOFF_VARIANT)/6_final.gds
 	status=0; \
 	signoff run signoff/brx_chip.toml -D work=$(WORK) -D variant=$(SIGNOFF_VARIANT) --record --out build/signoff_full || status=1; \

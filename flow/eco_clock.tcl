@@ -12,6 +12,8 @@
 # that a delayed register launches and on its own hold, the delay of one buffer at slow as
 # the trial on the seventh pass's base read it (three rounds of one sg13g2_buf_2 gained 0.27 ns),
 # the most buffers a round adds to one register, and the number of rounds.
+# ECO_DETOUR_*: the repeater on a clock net that detours round a macro row, and the shortest
+# routed path to a slow load (um) that gets one; empty, as in the first two rounds, for none.
 # ECO_SINK_*: register clock pins over ECO_SINK_SLEW_TARGET at slow get a buffer of their own
 # beside them, which adds about ECO_SINK_DELAY to that register's clock. The specification's bar
 # is 150 ps at typical; on the eighth pass's first sign-off the host side's leaf pins read 0.157 ns
@@ -29,6 +31,8 @@ foreach {name value} {
   ECO_SKEW_STEP 0.09
   ECO_SKEW_MAX_BUFFERS 5
   ECO_SKEW_ROUNDS 2
+  ECO_DETOUR_BUFFER sg13g2_buf_16
+  ECO_DETOUR_LENGTH ""
 } {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
@@ -99,7 +103,8 @@ proc slow_clock_nets {target} {
 
 # A net behind a clock gate, multiplexer or pad gets a buffer beside its driver, which then
 # drives the long wire. The buffer takes the driver's net, so that the net keeps its extracted
-# wire, and the driver gets a short new net. A net behind a buffer is left as it is: on the trial
+# wire, and the driver gets a short new net. A net behind a buffer gets a repeater only where it
+# detours round a macro row (DETOURS, below); otherwise it is left as it is: on the trial
 # on the seventh pass's base, repeaters on such nets (each half of a net behind a copy of its
 # driver, as the tree stage does) put levels into the trunk of the core_clk tree, for example
 # half-way on the root net, and sign-off then read the decoder's gated registers 1.37 ns after
@@ -129,7 +134,185 @@ proc repair_clock_slew {name slew} {
       [$cell getName]]
     return
   }
+  if {[repair_detour $net $driver $loads $slew]} {
+    return
+  }
   puts [format "Clock net %s: %.3f ns, behind the buffer %s, left as it is" $name $slew [$cell getName]]
+}
+
+# DETOURS
+# On the eighth pass every clock-tree pin over the limit at slow was the input of a buffer at the
+# far end of a net that crosses a row of macros: an SRAM obstructs Metal1 to Metal4, so the
+# router takes such a net round the end of the row, and clknet_2_2_0 of the core tree ran
+# 1,500 um of wire between two buffers 300 um apart. The driver's output slew there was 0.08 to
+# 0.12 ns and the far input's 0.24 to 0.31 ns: the wire, not the driver, makes it. Such a net
+# gets a repeater (ECO_DETOUR_BUFFER, like the tree's own buffers) half-way along its routed
+# path to the farthest slow load, which then drives every load whose path passes that point.
+# Each half of the wire then carries about a quarter of its slew, and the repeater's delay takes
+# the place of about as much wire delay. Nets whose routed path is shorter than
+# ECO_DETOUR_LENGTH um are left to the other edits.
+
+# The routed wire of NET as a graph: node coordinates and neighbours with their lengths (dbu).
+# The router writes each wire as paths that meet where their points coincide, also half-way
+# along another path's segment, and vias sit on a point: nodes are points by place, and each
+# segment is cut at every point that lies on it.
+proc wire_graph {net} {
+  set nodes [dict create]
+  set edges [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return [dict create nodes $nodes edges $edges]
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  set segments {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || \
+        $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set previous ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      dict set nodes [join $point ,] $point
+      if {$previous ne "" && $previous ne $point} {
+        lappend segments [list {*}$previous {*}$point]
+      }
+      set previous $point
+    }
+  }
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    set on {}
+    dict for {id point} $nodes {
+      lassign $point x y
+      if {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1) && \
+          ($x0 == $x1 || $y0 == $y1)} {
+        lappend on [list [expr {abs($x - $x0) + abs($y - $y0)}] $id]
+      }
+    }
+    set on [lsort -real -index 0 $on]
+    for {set index 1} {$index < [llength $on]} {incr index} {
+      lassign [lindex $on [expr {$index - 1}]] d0 a
+      lassign [lindex $on $index] d1 b
+      dict lappend edges $a [list $b [expr {$d1 - $d0}]]
+      dict lappend edges $b [list $a [expr {$d1 - $d0}]]
+    }
+  }
+  return [dict create nodes $nodes edges $edges]
+}
+
+# The node of GRAPH nearest the pin ITERM
+proc wire_node {graph iterm} {
+  lassign [eco_pin_centre $iterm] px py
+  set best ""
+  set best_distance 1e18
+  dict for {id point} [dict get $graph nodes] {
+    lassign $point x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $id
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Shortest distances and predecessors from node SOURCE over GRAPH
+proc wire_paths {graph source} {
+  set distance [dict create $source 0]
+  set before [dict create]
+  set open [list $source]
+  while {[llength $open] > 0} {
+    set open [lsort -command [list apply {{distance a b} {
+      expr {[dict get $distance $a] < [dict get $distance $b] ? -1 : 1}}} $distance] $open]
+    set node [lindex $open 0]
+    set open [lrange $open 1 end]
+    if {![dict exists [dict get $graph edges] $node]} {
+      continue
+    }
+    foreach edge [dict get [dict get $graph edges] $node] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        dict set distance $next $through
+        dict set before $next $node
+        lappend open $next
+      }
+    }
+  }
+  return [list $distance $before]
+}
+
+proc repair_detour {net driver loads slew} {
+  if {$::env(ECO_DETOUR_LENGTH) eq ""} {
+    return 0
+  }
+  set graph [wire_graph $net]
+  if {[dict size [dict get $graph nodes]] == 0} {
+    return 0
+  }
+  set source [wire_node $graph $driver]
+  lassign [wire_paths $graph $source] distance before
+  # The farthest load over the target, by routed length
+  set far ""
+  set far_length 0
+  set load_nodes [dict create]
+  foreach iterm $loads {
+    set node [wire_node $graph $iterm]
+    dict set load_nodes $iterm $node
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || [get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_TARGET) || \
+        ![dict exists $distance $node]} {
+      continue
+    }
+    if {[dict get $distance $node] > $far_length} {
+      set far $iterm
+      set far_length [dict get $distance $node]
+    }
+  }
+  if {$far eq "" || $far_length < $::env(ECO_DETOUR_LENGTH) * 1000} {
+    return 0
+  }
+  # The point half-way along the path to it, and the node just beyond that point
+  set half [expr {$far_length / 2.0}]
+  set node [dict get $load_nodes $far]
+  while {[dict exists $before $node] && [dict get $distance [dict get $before $node]] >= $half} {
+    set node [dict get $before $node]
+  }
+  set beyond $node
+  lassign [dict get [dict get $graph nodes] $beyond] x1 y1
+  if {[dict exists $before $beyond]} {
+    set back [dict get $before $beyond]
+    lassign [dict get [dict get $graph nodes] $back] x0 y0
+    set span [expr {[dict get $distance $beyond] - [dict get $distance $back]}]
+    set share [expr {$span > 0 ? ($half - [dict get $distance $back]) / $span : 0.0}]
+    set x [expr {round($x0 + $share * ($x1 - $x0))}]
+    set y [expr {round($y0 + $share * ($y1 - $y0))}]
+  } else {
+    set x $x1
+    set y $y1
+  }
+  # Loads whose path runs through that node move behind the repeater.
+  set moved {}
+  dict for {iterm node} $load_nodes {
+    while {$node ne $beyond && [dict exists $before $node]} {
+      set node [dict get $before $node]
+    }
+    if {$node eq $beyond} {
+      lappend moved $iterm
+    }
+  }
+  set master [[ord::get_db] findMaster $::env(ECO_DETOUR_BUFFER)]
+  set buffer [eco_hang $net $moved $master [expr {$x - [$master getWidth] / 2}] \
+    [expr {$y - [$master getHeight] / 2}] detour]
+  puts [format "Clock net %s: %.3f ns, %.0f um of routed wire to %s, a repeater at (%.1f, %.1f) um drives %d of %d loads" \
+    [$net getName] $slew [expr {$far_length / 1000.0}] [[$far getInst] getName] [expr {$x / 1000.0}] \
+    [expr {$y / 1000.0}] [llength $moved] [llength $loads]]
+  return 1
 }
 
 # SINK SLEW
