@@ -246,3 +246,51 @@ The eighth pass ran the stage as it now stands (bbb89ab), in two rounds on its o
 read the base at -0.677 ns, the first round's result at -0.053 ns and the second round's at +0.024 ns, with hold
 at +0.097 ns and every register clock pin under 150 ps at typical; the sign-off command passed
 (``runs/eighth_pass.rst``).
+
+Detour repeaters (third round)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own clock-path check failed the eighth pass at slow on nine clock-tree pins (worst 0.310 ns against 0.23 ns).
+Every one is the input of a buffer at the far end of a buffer-driven net. Reading those nets on the eighth pass's
+final database, with sign-off's slow extraction, gave the cause (routed path: along the wire from the driver to the slowest load):
+
+=================================== =============== ============== =========== ============ =============
+net (core_clk tree)                 pins span (um)  routed path    driver slew far slew     macro row
+=================================== =============== ============== =========== ============ =============
+``clknet_2_2_0_core_clk_in_regs``   6 x 298         1,503 um       0.079 ns    0.241 ns     ``u_sym1``
+``clknet_7_14_0_core_clk_in_regs``  38 x 454        1,283 um       0.111 ns    0.310 ns     ``u_cand``, ``u_ring0``
+``clknet_7_15_0_core_clk_in_regs``  80 x 363        1,372 um       --          0.310 ns     ``u_cand``, ``u_ring0``
+``clknet_7_94_0_core_clk_in_regs``  76 x 265        1,278 um       0.120 ns    0.273 ns     ``u_sym1``
+=================================== =============== ============== =========== ============ =============
+
+Each net joins buffers on both sides of a macro row. The SRAMs obstruct Metal1 to Metal4, and Metal5 runs
+horizontally, so no vertical wire crosses a macro: the router takes the net round the end of the row. The level-two
+net ``clknet_2_2_0`` runs 480 um east along Metal3 above ``u_sym1``, down past its east end and 588 um back west
+below it. The drivers are sg13g2_buf_16 with output slews of 0.08 to 0.12 ns; the wire makes the rest. A larger
+driver cannot help, and the earlier split of such nets beside their drivers (trial 8cd2769 above) added a level
+without shortening the wire.
+
+The tree stage's clustering does not see the macros, and its repair works on placement parasitics, which take the
+straight path. The fix is made on the routed path instead: a repeater (sg13g2_buf_16, as the tree's own buffers)
+half-way along the routed path from the driver to the farthest load over the ECO's 0.2 ns target, driving every load
+whose path passes that point, for nets whose path is at least 400 um (``repair_detour`` in ``flow/eco_clock.tcl``).
+Each half of the wire then has about a quarter of the wire's slew, and the repeater's delay takes the place of
+about as much wire delay, so the tree's balance holds.
+
+Trial: the stage with the repeaters, as a third round (eco3) on the eighth pass's eco2 and sign-off's extraction of
+it, in clone ``exp9`` at 5 threads, then finishing, sign-off's ``parasitics``, ``slack``, ``corners``,
+``electrical`` and ``clocks`` checks, and ``make clock-slew`` on that extraction. The other sign-off checks were
+not run on the trial.
+
+- Eight clock nets over 0.2 ns; seven got a repeater (``clknet_7_11_0``, 0.208 ns, has a shorter path). Two of
+  the midpoints lay in the core-ring space beside ``u_ring0`` and ``u_cand``, two at the core's east edge beside
+  ``u_sym1``: legalization moved the new cells up to 186 um.
+- The round added 48 cells: 7 repeaters, 11 useful-skew buffers, 30 scan-test hold buffers; 6 cells resized.
+- Sign-off: setup +0.071 ns at slow (eco2: +0.024 ns), hold +0.086 ns (eco2: +0.097 ns), clock pins 133.22 ps at
+  typical, electrical 37 of 37.
+- Own clock-path check: no pin over the limit in any of the four modes at any corner; worst 0.212 ns at slow
+  (``u_pad_smp_clk/p2c`` in func and bist; ``clkbuf_leaf_86`` 0.210 ns in shift and capture), 0.160 ns at typical,
+  0.137 ns at fast.
+
+The repeaters go into a third round alone (eco3 on eco2), so that the two rounds of the eighth pass are unchanged
+and the repeaters stand on routes that no later round moves. ``make signoff`` signs off eco3 from 5f20868 on (made as a57fad7 in the trial clone).

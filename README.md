@@ -63,6 +63,12 @@ unchanged. The RTL and the outline are frozen (core 1,885 um, die 2,645 um). The
   at every register clock pin but not at nine inputs of buffers on long leaf-level nets of the core tree (worst
   0.310 ns). Three attempts are recorded with it; the next is a tighter target for those nets in the tree stage,
   where a repeater adds no level to a balanced tree.
+- After release 1.0 (commit 5f20868), `make signoff` adds a third ECO round, eco3, which puts a repeater half-way
+  along each clock net that detours round a macro row, the cause of the nine pins over the clock-path limit
+  (`runs/eco_stage.rst`, "Detour repeaters"). A trial of that round on the release layout passed the own
+  clock-path check in every mode and corner (worst 0.212 ns at slow) with setup +0.071 ns and hold +0.086 ns at
+  sign-off; the other sign-off checks were not run on the trial. Until a full `make signoff` of it has run, the
+  figures above are release 1.0's, and the clock-path row stays open.
 - The setup margin is thin (24 ps at slow, on the channels' read-word paths). Placing the bank, loop filter and
   channels in one region is the structural step that would widen it.
 - Mutants that survive: an AGC compare bit that cannot change the result (total < 128 reads only bits 8 and 7); the
