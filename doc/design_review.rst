@@ -25,12 +25,12 @@ reason, and each names the test or run that covers it. A finding whose cover has
      - serious
      - A 248-bit burst has 508 symbols, 34,544 cycles of data plus the header, so it cannot finish inside the 50,000-cycle sustained run.
      - Two chips a symbol. The sustained run uses short bursts on a stated timeline; a separate run sends one 248-bit burst to an idle decoder.
-     - bench ``workload`` (17.000 cycles per sample) and ``long_burst`` (1,441 cycles)
+     - bench ``workload`` (17 cycles per sample) and ``long_burst`` (1,443 cycles), ninth pass sign-off
    * - R3
      - serious
      - Port B of u_rfifo reads on host_clk, but in BIST the kit model switches it to B_BIST_CLK while the Liberty times B_DOUT from B_CLK only, so a March read on core_clk was never timed at speed.
      - A glitch-free switch gives port B and its capture register host_clk in function and core_clk in BIST, on B_CLK and B_BIST_CLK, held by case analysis per mode.
-     - bench ``mbist`` on RTL and the synthesized netlist; timing in mode bist not run yet
+     - bench ``mbist`` on RTL and the synthesized netlist; sign-off timing in mode bist passes (ninth pass: setup +0.071 ns at slow)
    * - R4
      - serious
      - A BIST packet while a report drains changes B_BIST_EN within a cycle of a port-B read, the March overwrites queued reports, and stale state survives into function.
@@ -50,7 +50,7 @@ reason, and each names the test or run that covers it. A finding whose cover has
      - minor
      - u_cand and u_rfifo read in up to 5.42 ns at the slow corner, leaving about 1.3 ns for wire and setup.
      - Budgets from each macro's own Liberty, capture register in the wrapper, low clock slew at the macros.
-     - placed timing (runs/); routed timing not run yet
+     - sign-off timing on the routed layout passes (ninth pass: setup +0.071 ns at slow)
    * - R8
      - minor
      - Window cycles over accepted samples, rounded up, read 18 on a perfect window.
@@ -90,12 +90,12 @@ reason, and each names the test or run that covers it. A finding whose cover has
      - serious
      - In scan capture every domain runs on core_clk, and a sample-to-core path that func and bist treat as a crossing has no hold check in any mode.
      - A capture mode: test_mode 1, scan_en 0, core_clk at 50 ns in every domain, without the crossing exceptions, setup and hold at both corners.
-     - sign-off timing in mode capture (configured, not run yet)
+     - sign-off timing in mode capture passes (ninth pass: hold +0.139 ns at slow)
    * - R16
      - serious
      - One burst crosses the threshold in several integrations, each adding a candidate, so four bursts can take all 16 channels while later bursts expire in the list.
      - At allocation a candidate matching a held burst (beam, bank, phase within 2 samples, bin within 1) or whose header has ended is discarded and counted.
-     - bench ``crowd``, which still fails (signoff/pending)
+     - bench ``crowd``, which passes (ninth pass sign-off)
    * - R17
      - serious
      - A code written while channels track bursts would despread their remaining symbols with the wrong code.

@@ -7,15 +7,20 @@ figure, buffers and ties aside), and runs at 138.72 MHz. It takes two beams of s
 from a down-converter and talks to a host over a byte-wide link. A receiver card carries several chips, one per
 pair of inbound beams.
 
-We give here what the package and card designers need from the block. The figures come from the eighth pass,
-the layout of commit bbb89ab built by ``make signoff`` in a fresh clone with an empty build folder (restarted on
-newer commits as the ECO stage changed, as the eighth pass record in ``runs/`` lists), whose final variant is the
-second ECO round (``eco2``). Each section names its run, and the few figures that still rest on the
-sixth pass say so. The sign-off command passes every check on this layout (``SIGNOFF PASS``, run at commit
-53d7eb1, which only removed two pending rows that no longer covered a miss). Release 1.0 rebuilt this layout
-unchanged: one uninterrupted ``make signoff`` of commit 98e96a7 from an empty build folder gave a byte-identical
-final database and the same sign-off figures (``runs/release_1_0.rst``). What remains open is listed under
-Open items. Pins, packets and registers are specified in the
+We give here what the package and card designers need from the block. The released layout is the ninth pass
+(release 1.1, ``runs/ninth_pass.rst``): one uninterrupted ``make signoff`` from an empty build folder, whose
+final variant is the third ECO round (``eco3``). The sign-off command passes every check on it (``SIGNOFF PASS``)
+and every one of the project's own checks passes. The views, the pad map and the package set in ``build/`` are
+made from that layout by ``make views package``.
+
+Most tables below were read on the eighth pass (variant ``eco2``), which release 1.0 rebuilt byte for byte and
+which the third round changed by 48 cells inside the core: seven clock repeaters on the core_clk tree and two gated
+trees, eleven useful-skew buffers and thirty scan-test hold buffers. The func-mode paths to and from the pins that
+the sign-off reports list (five a path group, every corner) have the same slack in the ninth pass to 0.5 ps; the
+shift-mode ones moved by up to 62 ps in setup (over 21 ns to spare) and by up to 4 ps in hold (worst 0.139 ns at
+slow, b0_i[3]). Figures that were read in separate timing
+sessions on the eighth pass were not read again, and the few figures that still rest on the sixth pass say so.
+What remains open is listed under Open items. Pins, packets and registers are specified in the
 Ngauruhoe-BRX interface note.
 
 Pads
@@ -295,23 +300,19 @@ The following figures rest on models rather than on full sign-off data, and we t
 Open items
 ----------
 
-The eighth pass sign-off (commit bbb89ab, variant ``eco2``) met setup, hold and the clock-pin slew in every mode
-and corner, along with the electrical limits, DRC and LVS. Setup passes with 0.024 ns at slow and hold with
-0.097 ns at fast, and the worst register clock pin reaches 133.22 ps at typical against 150 ps, so the seventh
-pass's setup and clock-pin slew items are closed. What remains open is one of the project's own checks, on the same
-database:
+The ninth pass sign-off (release 1.1, variant ``eco3``) met setup, hold and the clock-pin slew in every mode and
+corner, along with the electrical limits, DRC and LVS: setup with 0.071 ns at slow, hold with 0.086 ns at fast, and
+the worst register clock pin at 133.22 ps at typical against 150 ps. The project's own clock-path transition check,
+open in release 1.0 (0.310 ns at slow on nine clock-tree pins), passes on it: no clock-tree pin is over 0.23 ns in
+any mode, the worst being 0.212 ns at slow. One item remains, from a probe outside sign-off:
 
 ========================== ============================================== ==========================================
-item                       eighth pass                                    effect at integration
+item                       finding                                        effect at integration
 ========================== ============================================== ==========================================
-own clock-path transition  0.310 ns against the SDC's 0.23 ns at slow on  none at the pins. Register clock pins
-                           9 clock tree pins in every mode, at the inputs stay under the sign-off's 150 ps at
-                           of buffers in the core_clk tree, mostly on the typical (133.22 ps)
-                           nets into leaf buffers. At typical 4 pins
-                           reach 0.257 ns, and at fast none is over
 antenna, stricter deck     one net into ``u_ring0`` ``A_ADDR[6]`` at a    none at the pins; sign-off's antenna
-(probe, not sign-off)      cumulative ratio of 221 against 200 when no    check passes it (``runs/antenna_strict.rst``)
-                           driver counts as a diode
+(probe, not sign-off)      cumulative ratio of 221 against 200 when no    check passes it (``runs/antenna_strict.rst``,
+                           driver counts as a diode, on the eighth        eighth pass GDS; not run on the ninth)
+                           pass's GDS
 ========================== ============================================== ==========================================
 
 Hand-off views

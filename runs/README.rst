@@ -31,11 +31,13 @@ ECO trials, seventh    timing -0.707 ns       -1.77 ns   -0.433 ns --       --  
 eighth, 585a6cf        GDS    -0.015 ns       -0.015 ns  --        0        not run  33.8k 58%   eighth_pass.rst
 eighth pass, sign-off  GDS    +0.024 ns       0          +0.097 ns 0        0        33.8k 58%   eighth_pass.rst
 release 1.0, clean10   GDS    +0.024 ns       0          +0.097 ns 0        0        33.8k 58%   release_1_0.rst
+ECO eco3 trial, exp9   timing +0.071 ns       0          +0.086 ns --       not run  --    --    eco_stage.rst
+ninth pass, sign-off   GDS    +0.071 ns       0          +0.086 ns 0        0        33.8k 58%   ninth_pass.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
 On placed rows, hold is with ideal clocks before any hold repair; sign-off rows give sign-off's worst hold over
 every mode and corner, and rows stopped at global route give the flow's own figures there. Utilization here is the tool's own figure over the whole core; the
 project's measure, which leaves out the keep-out, is in the floorplan check.
 
-``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the eighth pass's
-passing run (53d7eb1 on the layout of bbb89ab).
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the ninth pass's
+(``make signoff`` of a57fad7 in the clone ``clean11``, release 1.1).

@@ -294,3 +294,7 @@ not run on the trial.
 
 The repeaters go into a third round alone (eco3 on eco2), so that the two rounds of the eighth pass are unchanged
 and the repeaters stand on routes that no later round moves. ``make signoff`` signs off eco3 from 5f20868 on (made as a57fad7 in the trial clone).
+
+The ninth pass ran the three rounds in one ``make signoff`` from an empty build folder (clone ``clean11``): the
+first two came out as release 1.0's, and the third made the trial's edits again. Sign-off read setup +0.071 ns and
+hold +0.086 ns, and the own clock-path check passed in every mode and corner (``runs/ninth_pass.rst``).

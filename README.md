@@ -7,69 +7,62 @@ link. The core runs at 138.72 MHz with nine SRAM macros and about 32,500 logic c
 design is described in `doc/plan.rst` (the specification), `doc/interface.rst` (pins, packets, registers and
 reports) and `doc/design_review.rst`.
 
-![brx_chip, eighth pass: the nine SRAM macros and the keep-out (red) in the 1,885 um core, inside the pad ring](runs/layout.png)
+![brx_chip, ninth pass: the nine SRAM macros and the keep-out (red) in the 1,885 um core, inside the pad ring](runs/layout.png)
 
-The picture is made by `make readme-picture` from the final database of the eighth pass (commit bbb89ab).
+The picture is made by `make readme-picture` from the final database of the ninth pass (release 1.1).
 
-The chip is signed off. Release 1.0 (tag `v1.0`) was built from commit 98e96a7; the tagged commit adds only this
-record. One uninterrupted `make signoff` of 98e96a7, in a fresh clone with an empty build folder at 8 threads (clone `clean10`, 3 h 6 min), ended
-`SIGNOFF PASS` (29 checks passed, five not applicable), and `signoff run --release` on that build passed
-(30 checks passed). Its final database is byte-identical to the eighth pass's (`runs/eighth_pass.rst`), so every figure
-below is both runs'. The project's own clock-path transition check at slow fails on nine buffer inputs of the clock
-tree and stays in `signoff/pending`; every other own check passes. The release record is `runs/release_1_0.rst`.
+The chip is signed off, with every one of the project's own checks passing, in release 1.1 (tag `v1.1`). Its run,
+the ninth pass (`runs/ninth_pass.rst`), was one uninterrupted `make signoff` in a fresh clone with an empty build
+folder at 8 threads (clone `clean11`): `SIGNOFF PASS` (29 checks passed, five not applicable), then every own check
+passed, the clock-path transition check among them; `signoff run --release` on that build passed (30 checks passed). The
+flow of release 1.1 adds a third ECO round to release 1.0's (tag `v1.0`, built from 98e96a7 and signed off the
+same way, `runs/release_1_0.rst`), which left the own clock-path check open. The release record is
+`runs/release_1_1.rst`.
 
 ## Targets
 
 Figures at the slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup uncertainty, from the runs named
-(records in `runs/`). The eighth pass is the final layout of commit bbb89ab, which release 1.0 (98e96a7) rebuilt
-unchanged. The RTL and the outline are frozen (core 1,885 um, die 2,645 um). The specification's section
+(records in `runs/`). The ninth pass is release 1.1's layout: release 1.0's (the eighth pass's, rebuilt unchanged
+from 98e96a7) with the third ECO round on top. The RTL and the outline are frozen (core 1,885 um, die 2,645 um). The specification's section
 "RTL freeze" lists each change made since, with its reason.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, sign-off (func and bist, slow) | no negative slack | +0.024 ns (typical +2.664 ns, fast +3.502 ns) | eighth pass (seventh: -0.257 ns) |
-| hold, sign-off, every mode and corner | no negative slack | +0.097 ns worst (fast); shift and capture +0.143 ns at slow | eighth pass |
-| clock-pin slew at typical | 150 ps | 133.22 ps worst, none over | eighth pass (seventh: 195.18 ps) |
-| electrical (slew, capacitance, fanout) | kit and SDC limits | pass, 37 of 37 | eighth pass |
-| cycles per sample, sustained run | at most 17 | 17 | eighth pass, bench `workload` |
-| decode latency, 248-bit burst | at most 4,096 cycles | 1,443 | eighth pass, bench `long_burst` |
-| logic cells | about 32,000 | 33,830 at NUM_CHANNELS = 10 | eighth pass (sign-off figure) |
-| die area | at most 6,996,100 um2 (locked goal) | 6,996,025 um2 (2,645 um square) | eighth pass |
-| power, sustained run (typical) | -- | 104.69 mW (33.08 mW of it the four unconnected reserved pads' model) | eighth pass |
-| static IR drop at 1.25 x power | 24 mV per rail | sustained 6.23 mV VDD, 7.38 mV VSS; BIST 4.17 / 5.94 mV | eighth pass, own script |
-| supply current density | 70% of the DC limit | rail 45.7% VDD, 59.6% VSS; by via stacks 66.7% / 57.9% (maps in `runs/ir/`) | eighth pass, own script |
-| clock-path transition at slow (own script) | 0.23 ns | 9 buffer inputs over, worst 0.310 ns; every register clock pin under | eighth pass, own script (open) |
-| DRC, including global density | no marker | none | eighth pass |
-| LVS, routing, antennas | clean | clean | eighth pass |
-| crossings | every crossing listed and bounded | 17 of 17 | eighth pass |
-| gate-level simulation | every run, both netlists, random starts | 24 of 24 | eighth pass |
-| memory BIST on the final netlist | every macro | pass line on all nine (a stuck cell fails its macro alone, sixth pass netlist) | eighth pass, `make gate-bist` |
-| bench coverage | 90% lines and branches | 99.46% and 98.74% | eighth pass |
-| bench mutants | 85% general, 70% control | 26 of 30, 16 of 20 | eighth pass |
-| signal layers (own script) | Metal1 to Metal5 | pass | eighth pass, `make route-layers` |
-| scan shift, four-state (own scripts) | every chain, no unknown control output | pass, pass | eighth pass |
+| core clock, sign-off (func and bist, slow) | no negative slack | +0.071 ns (typical +2.603 ns, fast +3.503 ns) | ninth pass (release 1.0: +0.024 ns) |
+| hold, sign-off, every mode and corner | no negative slack | +0.086 ns worst (fast); shift and capture +0.139 ns at slow | ninth pass |
+| clock-pin slew at typical | 150 ps | 133.22 ps worst, none over | ninth pass (seventh: 195.18 ps) |
+| electrical (slew, capacitance, fanout) | kit and SDC limits | pass, 37 of 37 | ninth pass |
+| cycles per sample, sustained run | at most 17 | 17 | ninth pass, bench `workload` |
+| decode latency, 248-bit burst | at most 4,096 cycles | 1,443 | ninth pass, bench `long_burst` |
+| logic cells | about 32,000 | 33,830 at NUM_CHANNELS = 10 | ninth pass (sign-off figure) |
+| die area | at most 6,996,100 um2 (locked goal) | 6,996,025 um2 (2,645 um square) | ninth pass |
+| power, sustained run (typical) | -- | 104.85 mW (33.08 mW of it the four unconnected reserved pads' model) | ninth pass |
+| static IR drop at 1.25 x power | 24 mV per rail | sustained 6.24 mV VDD, 7.40 mV VSS; BIST 4.28 / 5.95 mV | ninth pass, own script |
+| supply current density | 70% of the DC limit | rail 45.7% VDD, 59.6% VSS; by via stacks 66.7% / 57.9% (maps in `runs/ir/`) | ninth pass, own script |
+| clock-path transition at slow (own script) | 0.23 ns | none over in any mode; worst 0.212 ns at slow, 0.160 ns typical, 0.137 ns fast | ninth pass, own script (release 1.0: 0.310 ns, 9 pins over) |
+| DRC, including global density | no marker | none | ninth pass |
+| LVS, routing, antennas | clean | clean | ninth pass |
+| crossings | every crossing listed and bounded | 17 of 17 | ninth pass |
+| gate-level simulation | every run, both netlists, random starts | 24 of 24 | ninth pass |
+| memory BIST on the final netlist | every macro | pass line on all nine (a stuck cell fails its macro alone, sixth pass netlist) | ninth pass, `make gate-bist` |
+| bench coverage | 90% lines and branches | 99.46% and 98.74% | ninth pass |
+| bench mutants | 85% general, 70% control | 26 of 30, 16 of 20 | ninth pass |
+| signal layers (own script) | Metal1 to Metal5 | pass | ninth pass, `make route-layers` |
+| scan shift, four-state (own scripts) | every chain, no unknown control output | pass, pass | ninth pass |
 
 ## Status
 
-- Signed off: the sign-off command passes every check on the eighth pass's layout, among them setup, hold and the
+- Signed off: the sign-off command passes every check on the ninth pass's layout, among them setup, hold and the
   clock-pin slew in every mode and corner, electrical, crossings, DRC with the global densities, LVS, routing,
-  antennas, IR, gate-level simulation, equivalence, coverage and the mutant bars.
+  antennas, IR, gate-level simulation, equivalence, coverage and the mutant bars; every own check passes on it.
 - Closed: specification, interface and review table; reference model and cases; RTL at full size, frozen with the
   outline; the bench with coverage and the mutant bars; the noise-alone run (no report on noise may pass its CRC);
   memory BIST on the routed netlist; hand-off views and the package set (`make views`, `make package`);
-  integration notes (`doc/integration.rst`); the flow from RTL to GDS with two ECO rounds on sign-off's extraction
-  as the last stages of `make signoff` (`runs/eco_stage.rst`).
-- Open, in `signoff/pending` with its figure: the project's own clock-path transition limit at slow (0.23 ns), met
-  at every register clock pin but not at nine inputs of buffers on long leaf-level nets of the core tree (worst
-  0.310 ns). Three attempts are recorded with it; the next is a tighter target for those nets in the tree stage,
-  where a repeater adds no level to a balanced tree.
-- After release 1.0 (commit 5f20868), `make signoff` adds a third ECO round, eco3, which puts a repeater half-way
-  along each clock net that detours round a macro row, the cause of the nine pins over the clock-path limit
-  (`runs/eco_stage.rst`, "Detour repeaters"). A trial of that round on the release layout passed the own
-  clock-path check in every mode and corner (worst 0.212 ns at slow) with setup +0.071 ns and hold +0.086 ns at
-  sign-off; the other sign-off checks were not run on the trial. Until a full `make signoff` of it has run, the
-  figures above are release 1.0's, and the clock-path row stays open.
-- The setup margin is thin (24 ps at slow, on the channels' read-word paths). Placing the bank, loop filter and
+  integration notes (`doc/integration.rst`); the flow from RTL to GDS with three ECO rounds on sign-off's
+  extraction as the last stages of `make signoff` (`runs/eco_stage.rst`); the own clock-path transition limit,
+  closed by the third round's repeaters on clock nets that detour round a macro row.
+- Open: nothing in `signoff/pending`.
+- The setup margin is thin (71 ps at slow, on the channels' read-word paths). Placing the bank, loop filter and
   channels in one region is the structural step that would widen it.
 - Mutants that survive: an AGC compare bit that cannot change the result (total < 128 reads only bits 8 and 7); the
   port-B switch's gate clock inverted, which shifts port B by half a cycle in BIST, where zero-delay simulation
@@ -87,7 +80,7 @@ unchanged. The RTL and the outline are frozen (core 1,885 um, die 2,645 um). The
   after power-up before they fall; the current-density check's solver ties each cell pin to the rail at 1 mohm,
   which bridges the rail, so neither rail judgement is a proven bound (`runs/ir_band.rst`); the timer in this
   OpenROAD ignores clock-path transition limits, so the flow and the own script apply them; sign-off's extraction
-  read the eighth pass's routed base 0.38 ns worse than the flow's own, which the two ECO rounds absorb, and the second round's own view of its result (+0.096 ns) was 72 ps better than sign-off's; useful skew hangs chains of up to five buffers on register clocks (173 registers in the first ECO round, 15 in the second); the sign-off power gives 33.08 mW of its
+  read the eighth pass's routed base 0.38 ns worse than the flow's own, which the two ECO rounds absorb, and the second round's own view of its result (+0.096 ns) was 72 ps better than sign-off's; useful skew hangs chains of up to five buffers on register clocks (173 registers in the first ECO round, 15 in the second, 11 in the third); the sign-off power gives 33.08 mW of its
   104.69 mW to the four unconnected reserved pads' typical-only model; the gate-level BIST run has no timing; a
   stricter copy of the kit's antenna deck, which counts no driver as a diode, run once on the final GDS, marks one
   net into `u_ring0`'s `A_ADDR[6]` at a cumulative ratio of 221 against 200, which sign-off's deck passes
