@@ -25,9 +25,12 @@ What was run
   both netlists with 55,927 cells), the pad map (71 sites), the package power (16 supply pads, worst at 1.0% of its
   limit), the README picture and the IR maps. ``doc/pad_map.rst``, ``runs/layout.png`` and ``runs/ir/`` are
   those outputs.
-- The sign-off command reads ``signoff/pending``, which this record's commit changed (the clock-path row removed)
-  after the run. ``signoff run --release`` was therefore run again on the same build at that commit; its result is
-  recorded in the commit that follows it, which carries the tag.
+- The sign-off command reads ``signoff/pending``, which f2d5cf3 changed (the clock-path row removed) after the
+  run. ``signoff run signoff/brx_chip.toml -D variant=eco3 --release --out build/signoff_release_e`` was therefore
+  run again on the same build with the clone checked out at f2d5cf3, from 17:34 to 17:56: ``SIGNOFF PASS brx_chip:
+  30 passed; not applicable: frozen, rebuilt, levels, faults``. The tag is on the commit that records it, which
+  changes only this file.
+- ``bash .ci/run`` (the README's test command) in a fresh clone of f2d5cf3 with an empty HOME: passed.
 
 Figures
 -------
