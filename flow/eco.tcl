@@ -323,6 +323,40 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "ECO: $macro_buffers macro outputs buffered"
 
+# MACRO INPUTS
+# repair_design counts a net into an SRAM input as repaired and leaves it as it is when its
+# driver is a hold delay cell, which has one drive strength: on the eleventh pass a
+# sg13g2_dlygate4sd3_1 drove 246 um into u_surv's A_ADDR[2] at 0.634 ns against 0.595 ns. Such a
+# net gets a buffer beside its driver, which then drives the long wire.
+set input_buffers 0
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_3_eco_slew.rpt
+set report [open $::env(REPORTS_DIR)/5_3_eco_slew.rpt]
+foreach line [split [read $report] "\n"] {
+  set pin_name [lindex $line 0]
+  if {![string match */* $pin_name]} {
+    continue
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} {
+    continue
+  }
+  set driver ""
+  foreach net_iterm [[$iterm getNet] getITerms] {
+    if {[$net_iterm isOutputSignal]} {
+      set driver [$net_iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell $macro_output_buffer -net [get_nets -of_objects [get_pins $pin_name]] \
+    -location [list [microns $x] [microns $y]] -buffer_name macro_input_buffer_$input_buffers
+  incr input_buffers
+}
+close $report
+puts "ECO: $input_buffers macro inputs buffered"
+
 # The buffers above can cost setup again.
 repair_timing -setup {*}$setup_options
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

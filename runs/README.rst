@@ -36,6 +36,7 @@ ninth pass, sign-off   GDS    +0.071 ns       0          +0.086 ns 0        0   
 tree trials, 1.2       CTS    +0.070 ns       0          +0.101 ns --       --       --    --    clock_tree.rst
 tenth, trial c2        base   -0.387 ns       -0.65 ns   -0.052 ns 0        not run  --    55%   tenth_pass.rst
 tenth, 44df522         base   -0.081 ns       -0.08 ns   -0.040 ns 0        not run  --    54%   tenth_pass.rst
+eleventh, sign-off     GDS    +0.182 ns       0          +0.101 ns 0        0        33.0k 54%   eleventh_pass.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
 On placed rows, hold is with ideal clocks before any hold repair; sign-off rows give sign-off's worst hold over
