@@ -198,10 +198,12 @@ foreach {root members} $domain_members {
 }
 
 set follower [dict create]
+set leader [dict create]
 dict for {name root} $::scan_domain {
   set next [sole_follower [$block findInst $name]]
   if {$next ne "" && [dict get $::scan_domain $next] eq $root} {
     dict set follower $name $next
+    dict set leader $next $name
   }
 }
 
@@ -299,7 +301,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set members [lreverse $members]
   }
 
-  # A synchronizer's first stage is followed by its own second stage.
+  # A synchronizer's first stage is followed by its own second stage. A later stage met first
+  # waits for its first stage, since a reversed piece can bring it ahead.
   set in_chain [dict create]
   foreach name $members {
     dict set in_chain $name 1
@@ -307,6 +310,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set placed [dict create]
   set ordered {}
   foreach name $members {
+    if {[dict exists $leader $name] && [dict exists $in_chain [dict get $leader $name]] &&
+        ![dict exists $placed [dict get $leader $name]]} {
+      continue
+    }
     while {$name ne "" && ![dict exists $placed $name]} {
       lappend ordered $name
       dict set placed $name 1
