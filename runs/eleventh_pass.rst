@@ -75,8 +75,9 @@ where that shortens the wires, and the reversed host_clk piece brought ``hold2``
 order did not.
 
 Fix (``flow/scan_stitch.tcl``): a later stage of a synchronizer met before its first stage waits, and is placed
-behind the first stage when that comes. The change runs in the flow's placement stage, which ``make ci`` runs. Its
-first run is recorded below.
+behind the first stage when that comes. It ran in ``make place`` of the working tree with the receiver repairs'
+RTL (a different order from this pass's), where every first stage (``hold1``, ``stage1``) in ``scan_order.tsv`` is
+followed by its own second stage. It was not run on this pass's placement.
 
 Not done
 --------
