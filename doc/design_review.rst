@@ -5,7 +5,8 @@ The plan was reviewed before any design work against the requirements, by workin
 areas and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans,
 and the design's own hazards. A second review of the plan added the cases from R13 on. A third review, of the
 specification's section "Clock tree and power" for release 1.2, by a reviewer with no part in that section, added
-R19 to R29. Each finding below was
+R19 to R29. A fourth review, of the receiver's detection and channel allocation rules after lone bursts were
+found lost, added R32 to R38 to the findings R30 and R31 that started it. Each finding below was
 fixed in the specification (Ngauruhoe-BRX design specification and Ngauruhoe-BRX interface) or answered with a
 reason, and each names the test or run that covers it. A finding whose cover has not run yet says so.
 
@@ -137,29 +138,74 @@ reason, and each names the test or run that covers it. A finding whose cover has
      - minor
      - The ratio of slow to typical transition, 1.54 on cell-dominated edges, falls to 1.18 to 1.40 on long clock wires, so 0.23 ns at slow does not bound 150 ps at typical there; a sg13g2_buf_4 leaf with four sinks on 600 um of wire reads 189 ps at typical.
      - Leaf nets are split above 250 um (was 400 um). The specification's Timing budgets section no longer claims the bound; sign-off's clock check holds 150 ps at typical and the own script reports both corners.
-     - sign-off's clock-pin slew and the own clock-path check on the release 1.2 pass (not run yet)
+     - sign-off's clock-pin slew on the eleventh pass (clocks, 26 of 26); the own clock-path check of that pass had not finished when recorded
    * - R25
      - minor
      - Decap serves no stated target, since the drop limits are static and decap leaves static drop as it is; hot tiles at 60% of the worst from sign-off's map would cover most of the core.
      - Decap stays, as the release asks, sized from the flow's own analysis of the VDD grid fed at the pads (163 tiles, 101 pF, 37,000 um2 in the trial on release 1.1's routed base), LOCKED, and judged on the pass by the IR checks and the ECO's legalization.
-     - decap line of the detailed-route log, sign-off IR and the own IR check on the release 1.2 pass (not run yet)
+     - sign-off IR on the eleventh pass (2.94 mV) and the own IR check of its sustained run (pass); the ECO rounds' legalization passed
    * - R26
      - minor
      - A 30% antenna margin at global route acts on guides only, and the flow's check never sees the macro's own metal, so it would not have put a diode on release 1.1's net15797 and adds diodes elsewhere.
      - The margin stays at 10%. A diode goes beside every SRAM address and control input whose net spans over 100 um, before global routing (175 on release 1.1's tree stage).
-     - the stricter antenna probe on the release 1.2 GDS, at most 220 (not run yet)
+     - the stricter antenna probe on the tenth pass's first-round GDS (highest 206.8); not run on the eleventh pass's GDS
    * - R27
      - minor
      - Sign-off's total still carries the reserved pads' 32.96 mW, and nothing holds the core's share to its target.
      - A goal in the sign-off configuration: power less the pad group at most 57.4 mW (the pad group includes the signal pads' 0.12 mW).
-     - ``make signoff`` on the release 1.2 pass (not run yet)
+     - the goal in ``make signoff`` of the eleventh pass: 45.30 mW, pass
    * - R28
      - minor
      - Power that the plan leaves: the non-coherent sums write four powers by bit mask after each read (about 3.1 mW for both beams over one 64-bit write), and 1,398 ungated registers with a load enable draw 7.55 mW.
      - Not in the first 1.2 pass, whose tree change is estimated at 49 to 52 mW of core power; RTL changes after the freeze wait for the pass's figure.
-     - runs/power_1_2.rst (not run yet)
+     - runs/power_1_2.rst (eleventh pass: core 45.30 mW)
    * - R29
      - minor
      - The line trees' skew is about 1 ns at typical but 1.38 ns at slow in the tree trial (release 1.1: 1.27 ns), and hold misses before repair grew from -221 to -275 ns in total.
      - The specification states the slow-corner figure; hold repair covered it in the trial (785 buffers against 831).
      - tree-stage log of the release 1.2 pass (not run yet)
+   * - R30
+     - serious
+     - A lone burst at -54 kHz (HEADER_LEN 6, INTEG_LEN 2, THRESHOLD 0xFF, 12 LSB over noise of 5 LSB) is found in bin 2 with bin 3 the stronger neighbour; its channel starts at +63.75 kHz and is released (CAND_EXPIRED). Within about 10 kHz of the edge the sign of P+ - P- is wrong for up to half the detections.
+     - The refiner takes the side of a bin-2 peak from the rotation between the half-segment sums of its ring correlation, falling back to P+ - P-; the candidate word carries the side; the bank starts bin 2 at -2 bins on the - side.
+     - bench run doppler_edge (fails on the RTL before the change)
+   * - R31
+     - serious
+     - A lone burst at 24 LSB over 4 (reset values, PAYLOAD_LEN 24) loses all ten channels to the code sidelobes of its first integration, and its candidate waits behind more sidelobes until its header has ended; a first detection a chip or a bin from the peak (+60.6 kHz; 12 over 5 in the partial first period) takes the channel and the peak's detections are merged.
+     - Allocation rules in the specification's Channels section: replacement by a detection of the same burst twice as strong at another phase or bin (CAND_MERGED), displacement of the weakest channel in its header by a candidate four times as strong (CAND_FULL), and requeue of a candidate that can do neither.
+     - bench scenes lone_sidelobe, lone_neighbour, lone_partial (fail before the change)
+   * - R32
+     - serious
+     - INTEG_LEN 2, HEADER_LEN 6, THRESHOLD 0x60, AGC running, a lone burst of 8 LSB over noise of 5 LSB (first sample 1082.17, -14,978 Hz): the channel holds (phase 57, bin 0, PEAK 0x7A) from a partial integration, and (58, 0, 0x8A) is decided at 2362, just before the reversal at 2362.2. The replacement restarts the channel about 13 samples after the reversal's boundary, the new channel never sees it and is released (CAND_EXPIRED), where the first channel would have found the reversal.
+     - A replacing candidate restarts its channel only once it is 96 samples old, by when the channel has judged the boundary after the candidate's peak (segment end at 64 samples, dot product six turns later, boundary within 2.5 samples); a younger one goes back to the list. If the channel found its reversal meanwhile, the candidate is merged (rule 2).
+     - bench late_replace (fails before the change, passes after)
+   * - R33
+     - serious
+     - Two bursts on beam 0 three samples apart, each holding a channel in its header from a partial integration at PEAK 0x8A; a detection of the second at p + 2 matches both channels and could replace either. The bank restarted the first channel found, which could leave the first burst without a channel and report the second twice.
+     - A candidate that matches more than one channel is discarded in CAND_MERGED (rule 2) and restarts neither.
+     - bench pair_between (fails before the change, passes after)
+   * - R34
+     - serious
+     - INTEG_LEN raised from 1 to 4 while every channel is held and a weak burst in its header was found just over the threshold: a noise detection of the first longer integration is about four times larger and displaces it (CAND_FULL). AGC steps shift the sums of one header less.
+     - The candidate word carries INTEG_LEN - 1 of its integration (bits 18:17, leaving 17 bits of time), taken by the refiner from the latest integration boundary or the one before; rules 3 and 5 compare only detections of the same length. The quantizer step is not compared, and the specification states its drift.
+     - no bench run changes INTEG_LEN with every channel held (not covered); full bench passes with the change
+   * - R35
+     - minor
+     - A bin-2 peak with a sector difference of 0 or 4 and P+ = P-: one text gave the + side on a tie, the specification and the refiner the - side.
+     - The specification states that a tie gives the - side, as the refiner does; no other text gives the rule.
+     - bench doppler_edge (side of bin-2 peaks)
+   * - R36
+     - minor
+     - A candidate waiting while every channel is held: the specification said it could wait more than 2^19 samples and look young again.
+     - Stated bound: at a scan a candidate is below 5,100 samples old (expiry at 14 x 256, a full list scanned within 240 x 6 slots, the refiner's queue 28 slots), so 13 bits of time would do and 17 are kept; scans stop only under BIST, which clears the list.
+     - bench crowd and noise (requeue under load)
+   * - R37
+     - minor
+     - 240 waiting candidates and a new peak decided late in its header: "a waiting candidate never holds up a stronger one" is false, and the counting sentence ignores candidates cleared by memory BIST.
+     - Stated bound: six slots per candidate ahead, 1,440 samples with the list full, so a strong candidate behind many can expire. BIST clears the refiner's queue and the list without a count; its abandoned channels count in REPORTS_LOST.
+     - bench crowd (requeue), mbist_traffic (BIST in traffic)
+   * - R38
+     - minor
+     - The interface note still gives "oldest first" and the old meanings of CAND_FULL and CAND_MERGED, so a bench written from it would count displaced and replaced detections wrongly.
+     - The interface rows for all channels busy, a candidate matching a tracked burst, CAND_FULL, CAND_MERGED and the Doppler range land with the specification.
+     - the interface note's rows, changed with the specification; no bench run reads the note itself

@@ -37,9 +37,19 @@ coverage, mutants               99.46 / 98.74%, 26/30,   99.46 / 98.74%, 26/30,
                                 16/20                    16/20
 =============================== ======================== ========================
 
-The power breakdown by group, class and unit is in ``runs/power_1_2.rst``. The own checks (IR and current density,
-clock-path transition, scan shift, four-state, signal layers, memory BIST on the final netlist) were still running
-when this record was written, and are not reported here.
+The power breakdown by group, class and unit is in ``runs/power_1_2.rst``. The own checks, which ``make signoff``
+runs after sign-off even when it fails, all passed (the target then exits 2, for sign-off's verdict):
+
+=============================== ======================== ========================
+own check                       release 1.1              eleventh pass
+=============================== ======================== ========================
+IR at 1.25 x, sustained         6.24 / 7.40 mV           4.42 / 4.45 mV
+rail by via stacks, sustained   66.7% / 57.9%            35.4% / 37.7%
+IR at 1.25 x, BIST              4.28 / 5.95 mV           3.14 / 3.31 mV
+clock-path transition, slow     0.212 ns                 0.151 ns (0.23 ns limit)
+four-state, scan shift, layers  pass                     pass
+memory BIST, final netlist      nine macros pass         nine macros pass
+=============================== ======================== ========================
 
 Miss 1: an SRAM address pin over its transition limit
 -----------------------------------------------------
@@ -84,6 +94,6 @@ Not done
 
 - No ECO round or full pass with the two fixes. Release 1.2 needs one uninterrupted ``make signoff`` of a commit
   with both, with the receiver repairs of the specification's section "RTL freeze" in the same layout.
-- The own checks of this pass, and the stricter antenna probe of its GDS.
+- The stricter antenna probe of this pass's GDS.
 - The build folder of this pass is on this machine only (``/var/cache/brx/w18_build``); nothing of it is committed
   but the figures above and the tables of ``runs/power_1_2.rst``.
