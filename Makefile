@@ -161,9 +161,24 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
+# RESET DOMAINS
+# Reset-domain crossings of the RTL in function mode, with the allowed ones in scripts/reset_domains.toml. The
+# cases check the check itself: the faulty module must fail (status 1) and the mended one pass.
+.PHONY: rdc rdc-cases
+RDC_OUT ?= build/rdc
+RDC_CASES = tests/cases/reset_domains
+rdc:
+	python3 scripts/reset_domains.py --out $(RDC_OUT)/brx_chip
+
+rdc-cases:
+	status=0; python3 scripts/reset_domains.py $(RDC_CASES)/bad_link.sv --out $(RDC_OUT)/bad_link || status=$$?; \
+	  test $$status -eq 1
+	python3 scripts/reset_domains.py $(RDC_CASES)/good_link.sv --out $(RDC_OUT)/good_link
+
 # CONTINUOUS INTEGRATION
-# The bench with coverage and mutants, the flow through placement with its own checks, and the early sign-off run.
-ci: model-test
+# The bench with coverage and mutants, the reset-domain check, the flow through placement with its own checks, and
+# the early sign-off run.
+ci: model-test rdc
 	signoff run signoff/brx_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) place
 	$(MAKE) check-floorplan

@@ -79,16 +79,15 @@
     "plusargs": [
       "+test=workload",
       "+test=long_burst",
-      "+test=acquisition",
-      "+test=config",
-      "+test=crowd",
-      "+test=mbist",
-      "+test=mbist_traffic",
-      "+test=host_link",
-      "+test=reset_core",
-      "+test=reset_host",
-      "+test=reset_both +seed=1",
-      "+test=noise"
+      "+test=acquisition+config+crowd",
+      "+test=mbist+mbist_traffic",
+      "+test=host_link+read_snapshot",
+      "+test=reset_core+reset_both +seed=1",
+      "+test=reset_host+reset_offer+reset_write",
+      "+test=noise",
+      "+test=doppler_edge",
+      "+test=lone_sidelobe+lone_neighbour+lone_partial",
+      "+test=late_replace+pair_between+replace_once"
     ]
   },
   "spec": "doc/plan.rst",

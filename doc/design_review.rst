@@ -6,7 +6,8 @@ areas and pin counts against the floorplan, timing budgets across boundaries and
 and the design's own hazards. A second review of the plan added the cases from R13 on. A third review, of the
 specification's section "Clock tree and power" for release 1.2, by a reviewer with no part in that section, added
 R19 to R29. A fourth review, of the receiver's detection and channel allocation rules after lone bursts were
-found lost, added R32 to R38 to the findings R30 and R31 that started it. Each finding below was
+found lost, added R32 to R38 to the findings R30 and R31 that started it, and a fifth, of the host reset's entry
+into the core domain and the READ answer, added R39 to R44. Each finding below was
 fixed in the specification (Ngauruhoe-BRX design specification and Ngauruhoe-BRX interface) or answered with a
 reason, and each names the test or run that covers it. A finding whose cover has not run yet says so.
 
@@ -209,3 +210,33 @@ reason, and each names the test or run that covers it. A finding whose cover has
      - The interface note still gives "oldest first" and the old meanings of CAND_FULL and CAND_MERGED, so a bench written from it would count displaced and replaced detections wrongly.
      - The interface rows for all channels busy, a candidate matching a tracked burst, CAND_FULL, CAND_MERGED and the Doppler range land with the specification.
      - the interface note's rows, changed with the specification; no bench run reads the note itself
+   * - R39
+     - serious
+     - The byte FIFO's write pointer, cleared at once by host_rst_n, reaches the core side's synchronizer before the pin reaches u_link_up_sync (a 3 ns lag, the fall 0.5 to 2.9 ns before a core_clk edge): the parser pops a byte pushed eight bytes earlier, so a WRITE or BIST packet cut before its CHECK can act and an idle link counts a packet error.
+     - The byte FIFO's pointers and synchronizers are cleared by the core reset alone; while link_up is low the core side flushes the FIFO; the write pointer is held in Gray code alone and a free entry takes every byte offered.
+     - a simulation of the byte FIFO and parser alone with the pin delayed 0 to 7 ns (354 of 900 fail before, 900 pass after); not in the bench, which cannot show it
+   * - R40
+     - minor
+     - A WRITE waiting behind a READ, taken whole at the pins, is dropped by a host reset, while the interface said a WRITE whose CHECK was taken is applied whole.
+     - The interface says a WRITE acts across a host reset only if the receiver took its CHECK before the reset reached the core, and that bytes waiting behind a READ are dropped.
+     - bench scene reset_write (WRITE whole or not at all); the dropped case has no scene
+   * - R41
+     - serious
+     - A host reset before the host has read the NOTICE of a core reset drops it; the next NOTICE carries bit 1 alone, and the registers are at their reset values.
+     - None in this change, which repairs the listed faults alone. The interface states the behaviour and how a host tells the core reset (SAMPLE_NUMBER, reset values); the item stays open.
+     - not covered
+   * - R42
+     - minor
+     - Power-up with core_rst_n alone leaves the NOTICE cause of a host reset unknown, so the first NOTICE is 0x01 or 0x03.
+     - The interface requires both resets at power-up.
+     - the bench asserts both pins at power-up; no four-state run with core_rst_n alone
+   * - R43
+     - minor
+     - The interface gave the core side's lag behind host_rst_n as two to three core_clk cycles, against the specification's 29 ns.
+     - The interface gives 7 to 29 ns, the parser one cycle more or after the WRITE it applies.
+     - wording
+   * - R44
+     - minor
+     - BIST step 4 said both link FIFOs are cleared as after a core reset, while bytes taken after a host reset during BIST are kept.
+     - Step 4 refers to the Outcomes row for those bytes.
+     - wording

@@ -85,10 +85,16 @@ A burst is sent on one beam. It has a header and a data part, both spread by one
 
 A chip of value 0 in the code register is sent as +1 and a chip of value 1 as -1. The signal at the antenna is the
 chip sequence times a carrier offset by the burst's Doppler. The receiver covers Doppler offsets within
-+/-63.75 kHz, in four search bins 31.875 kHz apart.
++/-63.75 kHz, in four search bins 31.875 kHz apart. One bin holds both +63.75 and -63.75 kHz, and the receiver
+tells the two sides apart, so bursts are received up to the edge of the range on either side.
 
 The arrival time of a burst is the time of the first sample of its first header chip, in the sample numbering
 above.
+
+A burst alone on its beam passes its CRC at a signal-to-noise ratio of 4.6 dB a sample (a signal of 12 LSB
+magnitude at the pins over complex Gaussian noise of 5 LSB r.m.s. in I and in Q), except for about one burst in
+2,000. Bursts that overlap on one beam may fail their CRC or be lost, because two chips a symbol give the data no
+protection, and the ARRIVAL and DOPPLER figures do not hold for them.
 
 Host packets
 ------------
@@ -110,15 +116,17 @@ The receiver looks for START, and drops any byte seen while it is looking (count
 each run of such bytes). A packet with a LEN above 17 is dropped as soon as LEN arrives, and the search for START
 begins with the next byte. A packet with an unknown TYPE, a LEN that does not suit its TYPE or a wrong CHECK is
 read to its end and dropped. Every dropped packet counts once in ``PKT_ERRORS``. A packet acts only once its
-CHECK has arrived and matched, so a packet cut short by a reset has no effect. There is no time-out: a host may
-stall anywhere in a packet.
+CHECK has arrived and matched, so a packet cut short by a reset has no effect. Across a host reset a WRITE is
+applied whole or not at all: it acts if the receiver took its CHECK before the reset reached the core (see
+Resets), and a WRITE still waiting in the receiver, behind a READ for instance, is dropped. There is no time-out: a
+host may stall anywhere in a packet.
 
 ========= ===== ========= ==================================================================================
 TYPE      name  LEN       payload and action
 ========= ===== ========= ==================================================================================
 0x01      WRITE 2 to 17   ADDR, then LEN - 1 data bytes written to registers ADDR, ADDR + 1 and so on
 0x02      READ  2         ADDR, COUNT (1 to 16); answered by a STATUS report of registers ADDR to
-                          ADDR + COUNT - 1, read when that report starts
+                          ADDR + COUNT - 1, each read as that report forms its byte
 0x03      BIST  1         FLAGS (bit 0: self-test setting); runs memory BIST and answers with a BIST report
 ========= ===== ========= ==================================================================================
 
@@ -126,7 +134,9 @@ A WRITE gives no answer. Each byte of a WRITE is judged alone: a byte to a read-
 and a value outside a register's range is refused (the register keeps its value) and counted in ``CFG_REFUSED``.
 Addresses of a WRITE or READ wrap from 0xFF to 0x00. A READ with a COUNT of 0 or above 16 is dropped and counted in
 ``PKT_ERRORS``. A READ waits in the receiver, and holds off the bytes behind it, until the report FIFO has room for
-its answer.
+its answer and the answer has read its last register. Register ADDR + k is read 4 + k core_clk cycles after the
+report starts, so the bytes behind a READ never change its answer. Counters of the receiver's own events can still
+move between the start of the report and the read of their byte.
 
 Registers
 ---------
@@ -145,11 +155,14 @@ address    name           type  function                                        
 0x13       HEADER_LEN     RW    header length in periods, INTEG_LEN + 3 to 15                          6
 0x14       PAYLOAD_LEN    RW    payload bits with CRC, 24 to 248, a multiple of 8                      96
 0x15       SOFT_SHIFT     RW    right shift from differential product to 4-bit soft symbol, 0 to 7     3
-0x16       AGC            RW    bit 7 = 1 holds the quantizer step at bits 4:0 (1 to 31, a step of 0   0x00
-                                is refused); bit 7 = 0 lets the AGC run; bits 6:5 are ignored; read:
-                                bit 7 as written, bits 4:0 beam 0's step
-0x17       SEARCH         RW    bit 0 searches beam 0, bit 1 beam 1                                    0x03
-0x18       LOOP           RW    bits 3:0 code loop gain shift, bits 7:4 frequency loop gain shift      0x64
+0x16       AGC            RW    bit 7 = 1 holds the quantizer step at bits 4:0 (1 to 31; with bit      0x00
+                                7 at 1 a step of 0 is refused); bit 7 = 0 lets the AGC run; bits 6:5
+                                are ignored; read: bit 7 as written, bits 4:0 beam 0's step
+0x17       SEARCH         RW    bit 0 searches beam 0, bit 1 beam 1, bits 7:2 are ignored. A beam's    0x03
+                                sums and floor run on while its search is off.
+0x18       LOOP           RW    bits 3:0 code loop gain shift, bits 7:4 frequency loop gain shift.     0x64
+                                Reception and the ARRIVAL and DOPPLER figures are given at the reset
+                                value. Other values are for evaluation and may lose bursts.
 0x20       ID             RO    0xB5
 0x21       STATUS         RO    bit 0 BIST has run, bit 1 last BIST passed, bit 2 last BIST used the   0x00
                                 self-test setting, bit 3 a sample overrun has occurred
@@ -157,21 +170,28 @@ address    name           type  function                                        
 0x23       BIST_FAIL1     RO    bit 0 failing macro 8                                                  0x00
 0x24       OVERRUNS       RO    samples lost to overruns, saturating at 255                            0x00
 0x25       CAND_FULL      RO    detections dropped with the candidate list or the refiner's queue      0x00
-                                full, saturating
+                                full, and detections displaced from a channel by a stronger
+                                candidate, saturating
 0x26       CAND_EXPIRED   RO    candidates discarded because their header had ended, and channels      0x00
                                 that found no header reversal or did not confirm it, saturating
-0x27       CAND_MERGED    RO    candidates discarded as a burst already tracked, saturating            0x00
+0x27       CAND_MERGED    RO    candidates discarded as a burst already tracked, and detections        0x00
+                                replaced in their channel by a stronger one of the same burst,
+                                saturating
 0x28       BURSTS         RO    burst reports written (counted as each is complete), modulo 256        0x00
 0x29       PKT_ERRORS     RO    packets dropped, saturating                                            0x00
 0x2A       CFG_REFUSED    RO    register writes refused, saturating                                    0x00
-0x2B       REPORTS_LOST   RO    bursts not reported (host link in reset, or abandoned for BIST)        0x00
+0x2B       REPORTS_LOST   RO    bursts not reported (host link in reset, or abandoned for BIST),       0x00
+                                saturating. A report already written and then dropped by a host
+                                reset counts in BURSTS, not here.
 0x2C       CHANNELS_BUSY  RO    channels allocated now                                                 0x00
 0x2D-0x30  SAMPLE_NUMBER  RO    sample number [27:0], most significant byte first, all four bytes
-                                taken at one instant when the STATUS report starts
+                                taken at one instant when the STATUS report starts; reads
+                                0x0FFFFFFF until sample 0 is taken
 0x31       CHANNELS       RO    number of channels built (NUM_CHANNELS)
 ========== ============== ===== ====================================================================== ========
 
-Reading a write-only bit returns 0, and an unused address reads 0x00. Counters do not clear on reading.
+Bits not listed read 0, as does a write-only bit, and an unused address reads 0x00. Counters do not clear on
+reading.
 
 Range rules are checked against the values held at the time of the write: INTEG_LEN is refused if
 HEADER_LEN < INTEG_LEN + 3, and HEADER_LEN if it is below INTEG_LEN + 3.
@@ -251,14 +271,25 @@ byte     field       meaning
 10..     DATA        the decoded data bits in the order sent, the first in bit 7 of byte 10
 ======== =========== ==================================================================================
 
-The data bytes are sent whatever the CRC says. The CRC bits themselves are not sent.
+Bits not listed are sent as 0, here and in the NOTICE and BIST reports. The data bytes are sent whatever the CRC
+says. The CRC bits themselves are not sent.
+
+For a burst alone on its beam, at the reset LOOP value, whose channel started from the detection at its peak,
+ARRIVAL is within 16 (one sample) and DOPPLER within 96 (12 kHz) of the burst's true values. A channel that
+started from a detection off the peak, and was not restarted from a stronger one (Outcomes where requests meet),
+may give ARRIVAL up to 24 and DOPPLER up to 256 off.
+
+With the decoder idle and the report FIFO empty, ``ho_valid`` rises with a burst's report within 4,096 core_clk
+cycles of the capture of the burst's last sample.
 
 Reports without a burst
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A channel can start on a detection that noise alone gave, or on a candidate first found after its burst's
-inverted period (a late candidate). Such a channel takes period boundaries of random sign for the header reversal
-and its confirmation. Most of these channels are released and counted in CAND_EXPIRED, but about one in ten passes
+A channel can start on a detection that noise alone gave, on a code sidelobe of a strong burst more than 2
+samples from its peak, or on a candidate first found after its burst's inverted period (a late candidate). Such a
+channel takes period boundaries of random sign for the header reversal and its confirmation. A channel on a
+sidelobe sees its burst's own reversal, so it passes both checks more often and is then reported with a failed
+CRC. Most of these channels are released and counted in CAND_EXPIRED, but about one in ten passes
 both checks, runs a data part and is reported. Its report is an ordinary BURST report and counts in BURSTS:
 
 - FLAGS bit 0 is 0, except by chance. The decode of noise passes the CRC-16 with a probability of 2^-16, so at most
@@ -282,11 +313,25 @@ two bursts finish in the same cycle                  the lower channel number is
                                                      bursts are decoded in the order they finished
 two detections in the same sample slot               beam 0 is entered in the candidate list first
 candidate list full                                  the new detection is dropped and counted in CAND_FULL
-all channels busy                                    candidates wait in the list, oldest first; one whose header has
-                                                     ended by the time a channel frees is discarded (CAND_EXPIRED)
-a candidate matching a tracked burst                 discarded at allocation (CAND_MERGED): same beam and bank, code
-                                                     phase within 2 samples and bin within 1, detected within one
-                                                     header length of the channel's own detection
+all channels busy                                    candidates are tried in turn, six samples each, and one that
+                                                     cannot take a channel goes back to the end of the list. One whose
+                                                     header has ended is discarded (CAND_EXPIRED). A candidate whose
+                                                     PEAK is at least four times that of the weakest channel still in
+                                                     its header (reversal not yet found) takes that channel, and the
+                                                     displaced detection counts in CAND_FULL. PEAK values are compared
+                                                     only between detections made with the same INTEG_LEN, on the PEAK
+                                                     bytes (byte + 0x20 for four times, 3.6 to 4.5 times in sums).
+a candidate matching a tracked burst                 same beam and bank, code phase within 2 samples and bin within 1,
+                                                     detected within one header length of the detection of a channel
+                                                     that tracks, has finished or was released. If the candidate
+                                                     matches one channel only, that channel is still in its header 96
+                                                     samples after the candidate's peak, both detections were made with
+                                                     the same INTEG_LEN, the candidate is at another phase or bin and
+                                                     its PEAK byte is at least 0x10 above the channel's (1.8 to 2.25
+                                                     times in sums), the channel restarts from the candidate and its
+                                                     earlier detection counts in CAND_MERGED. Otherwise the candidate
+                                                     is discarded (CAND_MERGED), and a new burst at that phase and bin
+                                                     within that time is discarded too.
 a channel started on noise or on a late candidate    released and counted in CAND_EXPIRED, or reported with FLAGS
                                                      bit 0 at 0 (see Reports without a burst)
 report FIFO full, host stalled                       the decoder holds its result and waits; channels that have
@@ -296,13 +341,20 @@ a configuration write in mid-burst                   see Configuration changes: 
 PAYLOAD_LEN out of range or not a multiple of 8      refused, counted in CFG_REFUSED, old value kept
 READ of SAMPLE_NUMBER                                the four bytes come from one instant
 a READ with the report FIFO short of room            the READ waits, and the packets behind it wait too
-a BIST packet while BIST runs                        cannot happen: hi_ready is low during BIST
+bytes right behind a READ                            held until the STATUS report has read its last register, so they
+                                                     never change its answer; a host reset meanwhile drops them
+a BIST packet while BIST runs                        possible after a host reset during BIST, which raises hi_ready for
+                                                     two host_clk cycles before it falls again until BIST ends. A
+                                                     packet begun then is completed after BIST, so a BIST packet runs a
+                                                     second BIST after the first and a READ is answered after the
+                                                     NOTICE and the BIST report.
 ==================================================== ==================================================================
 
 Resets
 ------
 
-There are two reset pins. Both are asserted asynchronously. ``core_rst_n`` resets the core and sample domains and
+There are two reset pins. Both are asserted asynchronously, and both must be asserted at power-up, because the
+NOTICE cause of a host reset is cleared by nothing else. ``core_rst_n`` resets the core and sample domains and
 ``host_rst_n`` the host link. While either domain is in reset, ``hi_ready`` and ``ho_valid`` are low, so no byte
 moves.
 
@@ -312,13 +364,20 @@ reset        effect
 core_rst_n   Everything in the core and sample domains returns to its reset value: registers, counters, sample
              number, search, candidates, channels, decoder. The host link side sees the reset through a
              synchronizer, drops any partial packet and any partial report, and empties both link FIFOs. After
-             release the first report is a NOTICE with bit 0 set. Minimum length: 1 us low, with all clocks
-             running.
+             release the first report is a NOTICE with bit 0 set. A core reset within one core_clk cycle after a
+             NOTICE with bit 1 was written loses that NOTICE, and the next NOTICE carries bit 1 again. Minimum
+             length: 1 us low, with all clocks running.
 host_rst_n   The host link side returns to idle and both link FIFOs are emptied, so a partial packet and every
-             queued report are dropped. The core keeps receiving and decoding; a burst that finishes while the link
-             is in reset is counted in REPORTS_LOST and not reported. Registers are kept. After release the first
-             report is a NOTICE with bit 1 set. Minimum length: 200 ns (10 host_clk cycles) low, with all clocks
-             running.
+             queued report are dropped. The core keeps receiving and decoding; a burst that finishes while the
+             link is in reset is counted in REPORTS_LOST and not reported. The core sees each edge of the pin 7
+             to 29 ns late (the packet parser one core_clk cycle more, or after the WRITE it is applying), so a
+             burst whose report would start within that margin is either reported or counted. Registers are kept.
+             After release the first report is a NOTICE with bit 1 set. It also carries the cause bits of a
+             NOTICE that had not yet been written into the report FIFO, whereas a NOTICE already written is
+             dropped with the other queued reports and its bits are not sent again. Minimum length: 200 ns (10
+             host_clk cycles) low, with all clocks running. A host that resets the link before it has read a
+             queued NOTICE of a core reset gets a NOTICE with bit 1 alone, and tells the core reset from
+             SAMPLE_NUMBER and the registers' reset values.
 ============ ====================================================================================================
 
 The release of ``core_rst_n`` is timed to smp_clk (see Ports), which fixes sample number 0. The host may send the
@@ -328,16 +387,21 @@ first packet byte on the first host_clk edge at which ``hi_ready`` is high after
 Memory BIST
 -----------
 
-A BIST packet starts the memory self-test of all nine macros. It runs as follows, and takes about 60 us.
+A BIST packet starts the memory self-test of all nine macros. It runs as follows, and takes at most 60 us, plus the
+time the host takes to accept the reports already queued.
 
-1. The receiver stops allocating channels and writing reports, and ``hi_ready`` goes low. Bytes that the host
-   sends after the BIST packet and before ``hi_ready`` falls are dropped.
+1. The receiver stops allocating channels and starting reports, and ``hi_ready`` falls. It falls within 12
+   host_clk cycles of the packet's CHECK, plus up to 24 if a report is being formed then, because that report is
+   finished first. A READ waiting ahead of the BIST packet delays this until the READ's answer is formed.
+   Bytes that the host sends after the BIST packet and before ``hi_ready`` falls are dropped, and the rest of a
+   packet cut short there is dropped after BIST and counted in PKT_ERRORS.
 2. The host link sends every complete report already queued. BIST waits as long as the host stalls ``ho_ready``.
 3. The nine macros are tested at speed, three at a time, with a March C- test, with 16 idle cycles around every
    change of a BIST enable or of the port-B clock. Bursts that were being tracked are abandoned and counted in
    REPORTS_LOST: the channels allocated, plus one if a decoded burst had not yet been taken for its report.
-4. The search, candidates, channels, decoder and both link FIFOs are cleared as after a core reset. Registers,
-   counters, the sample number and the BIST result are kept.
+4. The AGC (a running AGC restarts at step 8), search, candidates, channels, decoder and both link FIFOs are
+   cleared as after a core reset, except bytes taken after a host reset during BIST (Outcomes where requests
+   meet). Registers, counters, the sample number and the BIST result are kept.
 5. A BIST report gives the result, and ``hi_ready`` rises again. RESULT bit 0 is set only when no macro failed,
    so a run with the self-test setting on a good chip reads 0x02, 0xFF, 0x01.
 

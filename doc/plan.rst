@@ -104,8 +104,10 @@ saturation. After a datapath reset every tap of the delay line reads +1+j.
 ``brx_noncoherent`` adds the four powers into the word of u_nc0 or u_nc1 at address (n mod 256), the code phase,
 by read-modify-write, with saturation at 65,535. In the first period of an integration the word is written without
 the old value. In the last period the completed word also goes to the detector. A word holds P_0 to P_3 as four
-16-bit fields, P_0 in bits 15:0. The search unit of beam 0 also sets the integration boundaries: an integration
-starts at each sample number that is a multiple of 256 x INTEG_LEN, where the shadowed settings are applied.
+16-bit fields, P_0 in bits 15:0. The search unit of beam 0 also sets the integration boundaries, where the
+shadowed settings are applied. An integration starts when the previous one ends, and the first one after a reset
+or a clear starts at the first sample number that is a multiple of 256. Each integration lasts INTEG_LEN periods
+as applied at its start.
 
 Detector
 ~~~~~~~~
@@ -131,6 +133,31 @@ x(n - 256 + 2j), j = 0 to 128, with chips c_(j-1) (late) and c_j (early), turnin
 (-j)^(m b). Each magnitude is abs(Re) + abs(Im), and q = floor(8 abs(L - E) / (L + E)) for the magnitudes L and E.
 Both fractions are +min(q, 7), or -min(q, 8) when the lower neighbour is the stronger, in 1/16 bin or 1/16
 sample. A divider of four steps serves both.
+
+Bin 2 holds both +63.75 and -63.75 kHz, and the four segments cannot tell them apart. Near the bin's centre the
+neighbours P+ and P- hold only a few percent of the peak's power, so the sign of P+ - P- is mostly noise there.
+The refiner therefore takes the side of a bin-2 peak from the rotation within a segment:
+
+- While it correlates the ring, it also sums E + L over the first half and over the second half of every segment
+  (ring words 16m to 16m + 7 and 16m + 8 to 16m + 15), giving H1 and H2. The second half lies 32 samples after the
+  first, so a burst at Doppler f turns H2 from H1 by about 90 x f / 63.75 kHz degrees: +67.5 to +90 degrees on the
+  +63.75 kHz side of bin 2, and -67.5 to -90 degrees on the -63.75 kHz side.
+- Each of H1 and H2 is placed in one of eight 45-degree sectors, numbered counter-clockwise from the positive real
+  axis, from the signs of its parts and which part is the larger in magnitude. The sector of H2 less that of H1,
+  modulo 8, gives the side: 1 to 3 the + side, 5 to 7 the - side.
+- A difference of 0 or 4 leaves the side to the neighbours: the + side when P- is the larger, the - side
+  otherwise (a tie gives the - side).
+- When the side and the sign of the fraction disagree, the fraction is taken as 0, since the peak then lies near
+  the centre of the bin.
+
+The side goes into the candidate word, and the channel starts on that side of bin 2. We checked the rule in a float
+simulation built on the reference model's search functions: lone bursts of 5, 8 and 12 LSB per component over
+noise of 5 LSB, and 24 over 4 (INTEG_LEN 2, THRESHOLD 0xFF, step 4), 100 random arrivals and carrier phases at
+each of -63.7, -63, -62, -60 to -48 (every 2 kHz), +52, +56, +60, +63 and +63.7 kHz. Of 15,813 detections in bin
+2, 7 took the wrong side, all at 5 LSB (of 2,702 there), and 37 were left to the neighbours. The sign of P+ - P-
+alone was wrong for 3,960 of them, about half within 2 kHz of the edge and still 2 of 301 at 54 kHz for 12 LSB.
+So the receiver covers the whole range of +/-63.75 kHz and needs no guard band next to the edge of bin 2.
+
 Every refinement window lies in samples written since the last reset or clear, and a lane always holds the latest
 sample of its residue modulo 1,024, so the ring's sample tags need no check. The peak is given as the smallest
 exponent e for which P0 >> e is below 16.
@@ -148,8 +175,16 @@ bits      field   meaning
 33:32     bin     Doppler bin
 31:28     bfrac   Doppler fraction, signed, 1/16 bin
 27:20     peak    peak sum, floating as in the BURST report
-19:0      time    sample number of the peak, bits 19:0
+19        side    1 for the -63.75 kHz side of bin 2, otherwise 0
+18:17     integ   INTEG_LEN - 1 of the integration that gave the detection
+16:0      time    sample number of the peak, bits 16:0
 ========= ======= ======================================================================
+
+The age of a candidate at any scan is below 5,100 samples: it expires at the first scan after 14 x 256 samples
+(HEADER_LEN 15), a full list is scanned within 240 x 6 slots (see Channels), and the refiner's queue adds at most
+28 slots. Thirteen bits of time would do, so the seventeen kept leave a wide margin, and merges and channel
+time-outs use only bits 12:5. Scans stop only under ``alloc_hold``, and the memory BIST behind it clears the list
+before they resume.
 
 Channel record word: bits 47:16 the arrival time (set when the channel finds the end of the header), 15:0 the
 DOPPLER field of the report; the rest of the report (beam, bank, peak) comes from the channel's own registers.
@@ -157,14 +192,90 @@ DOPPLER field of the report; the rest of the report (beam, bank, peak) comes fro
 Channels
 ~~~~~~~~
 
-``brx_channel_bank`` allocates candidates to free channels, one at a time, oldest candidate first and lowest
-free channel first. It scans the head candidate over five slots. It discards a candidate whose header has ended
-(its 20-bit age is more than (HEADER_LEN - 1) x 256 samples) and then one that matches a burst already held by a
-channel (interface note, Outcomes); expiry is judged first. A channel that has finished, or has been released but
-still holds its detection, counts for the match until (2 HEADER_LEN - 1) x 256 samples after that detection, so that
-late duplicates of a burst do not take a second channel. The channel latches the candidate, PAYLOAD_LEN, HEADER_LEN
-and SOFT_SHIFT, and starts with its code position half a sample ahead of the peak (with the fraction), which offsets
-the bias of replicas fixed to the sample grid, and its carrier at the centre of the refined bin.
+``brx_channel_bank`` gives candidates to channels, one at a time, taking the head of the candidate list. It scans
+the head candidate over five slots, whether or not a channel is free, and reads every channel's detection, whether
+the channel is still in its header (started, reversal not yet found), and whether it is free. A candidate matches
+a channel when both hold the same beam and bank, code phases within 2 samples and bins within 1, and the
+candidate was found within HEADER_LEN periods of the channel's own detection. A channel that has finished, or has
+been released but still holds its detection, counts for the match until (2 HEADER_LEN - 1) x 256 samples after
+that detection, so that late duplicates of a burst do not take a second channel. The candidate is then dealt with
+by the first rule that applies:
+
+1. Its header has ended (its age is more than (HEADER_LEN - 1) x 256 samples): discarded, CAND_EXPIRED.
+2. It matches a channel that it cannot replace (rule 3), or more than one channel: discarded, CAND_MERGED.
+3. It matches a channel still in its header whose detection has the same integration length, at another phase or
+   bin, with a PEAK at least twice that channel's: once the candidate is 96 samples old the channel restarts from
+   it, and its earlier detection counts in CAND_MERGED. A younger candidate goes back to the list as in rule 6.
+4. A channel is free: the lowest free channel starts from the candidate.
+5. Its PEAK is at least four times the weakest detection of the same integration length among the channels still
+   in their header: that channel restarts from the candidate, and the displaced detection counts in CAND_FULL.
+6. Otherwise the candidate goes back to the tail of the list and the next one is scanned. Its expiry is still
+   judged on its own time, so a candidate that never finds a channel ends in CAND_EXPIRED.
+
+The channel of a burst is decided by its strongest detection, not by its earliest. Both factors are applied to
+the PEAK bytes: the candidate's byte must be at least the channel's byte plus 0x10 for twice, or plus 0x20 for four
+times, which is 1.8 to 2.25 times and 3.6 to 4.5 times in sums.
+
+- Twice, for a replacement. A first detection that should give way is a code sidelobe a chip from the peak
+  (often in the burst's partial first period) or a sidelobe in the neighbouring bin, and the peak is many times
+  stronger. Detections of similar strength also move between neighbouring phases and bins by noise, and a restart
+  costs the channel the header it has tracked. The factor keeps the channel on its first detection in that case.
+- Four times, for a displacement, from the default code's sidelobes. In the float search sums of a lone burst
+  (noise free, full or partial integrations, five Doppler offsets) the largest sum more than 2 samples from the
+  peak was 0.11 of the peak (-9.6 dB). So a burst's peak is at least 9 times any of its own sidelobe detections and always
+  takes a channel held by one, while a burst displaces another burst's channel only from a detection 3.6 times
+  stronger, and with its sidelobes only when it is about 33 times (15 dB) stronger.
+
+The wait of rule 3 keeps a channel that is about to find its reversal. A detection decided in the period just
+before the inverted period would otherwise restart the channel about 13 samples after the reversal's boundary,
+and the new channel would never see that boundary. By 96 samples after the candidate's peak (sample n) the
+channel has judged the boundary at n + 1: its first segment ends 64 samples after the boundary, the dot product
+leaves the loop filter at the sixth turn after that, and a matching channel's boundary lies at most 2.5 samples
+after the candidate's, so the decision stands by n + 74. If the channel found its reversal there, the returning
+candidate is merged by rule 2, otherwise it restarts the channel, which then has a full period before its next
+boundary. A candidate that matches two channels lies between two bursts or two detections of one burst, and
+restarting either channel could leave a burst with no channel and the other with two, so it restarts neither.
+
+The PEAK bytes are absolute sums, and a detection from an integration k times longer is about k times larger
+for the same signal to noise ratio. Rules 3 and 5 therefore compare only detections of the same integration
+length, and a candidate neither replaces nor displaces a channel whose detection came from another length.
+The refiner takes the length from the INTEG_LEN applied at the latest integration boundary, or at the one before
+when the peak lies in the period just before the latest boundary. A detection leaves the refiner less than a
+period after its integration ends, so no other boundary can lie between. The quantizer step is not compared. The
+AGC moves it by one per 128 samples, so the sums drift between the integrations of one header: a strong burst
+lowers its own later sums as it raises the step, which shrinks the margin over its sidelobes, and a weak burst
+found under a raised step looks weaker than later detections.
+
+For a restart the bank takes the channel out of its header at the channel's turn, and checks at that turn that
+the channel is still in its header, since the scan read it up to five slots earlier. A channel that has found its
+reversal since then is kept: a replacing candidate is then discarded in CAND_MERGED, and a displacing one goes
+back to the list. A channel that has been released meanwhile is simply allocated. The new start is an ordinary
+allocation at the channel's next turn. Every detection is thus counted once, in CAND_FULL, CAND_EXPIRED or
+CAND_MERGED, or by the channel that reports it. The exception is a memory BIST, which clears the refiner's queue
+and the list with no count (the channels it abandons count in REPORTS_LOST). The list writes a requeued head back
+at its tail when the memory port is free, after the detector's pushes, so a requeue never drops a candidate.
+
+A scan and the pop or requeue after it take six slots, so a candidate is first scanned up to 6N samples after it
+reaches the list with N candidates ahead of it (1,440 samples with the list full). A strong candidate behind
+many waiting ones can therefore expire before it is scanned.
+
+Two cases from the design review show the rules at work:
+
+- A strong and a weaker burst (R13) on different beams or phases each keep a channel. Detections of two bursts
+  within 2 samples and a bin on one beam count as one burst, and the channel follows the stronger detection. With
+  every channel held, a new burst displaces the weakest burst still in its header only if it is four times
+  stronger. A weaker burst never displaces a stronger one.
+- In the crowd scene (NUM_CHANNELS bursts and one more found while every channel is held), the extra burst is
+  about as strong as the others, so it cannot displace one. Its candidate goes round the list until its header
+  ends and is counted in CAND_EXPIRED, as before.
+
+A code sidelobe of a strong burst more than 2 samples from its peak is a candidate of its own and can take a free
+channel. Such a channel sees the burst's reversal, so it often runs a data part and is reported with a failed
+CRC, like a channel started on noise (interface note, Reports without a burst).
+
+The channel latches the candidate, PAYLOAD_LEN, HEADER_LEN and SOFT_SHIFT, and starts with its code position half a
+sample ahead of the peak (with the fraction), which offsets the bias of replicas fixed to the sample grid, and its
+carrier at the refined frequency (see Candidate list and channel bank).
 
 ``brx_channel`` runs on the requantized samples of its beam, one sample per slot: a carrier NCO (20-bit phase and
 frequency, 7.78 Hz per LSB, 4,096 LSBs per bin), a rotation of the sample by the NCO phase in eight sectors with
@@ -250,8 +361,38 @@ decoder offers its result. A released channel cannot overwrite its record sooner
 takes at least one 32-chip segment (1,088 cycles) after allocation, against at most about 300 cycles of traceback. ``brx_host_tx`` reads the words, sends the bytes of each report (it reads LEN from the first word and
 skips the padding) and drives ``ho_valid`` and ``ho_data`` from flip-flops.
 
-A reset of either domain, synchronized into the other, returns the parser, builder, serializer and deserializer to
-idle and empties both FIFOs. The report builder keeps a pending NOTICE for each reset until it is written.
+A reset of either domain returns the deserializer, parser and serializer to idle and empties both FIFOs. The host
+side (hi_ready, the report FIFO's read side and ``brx_host_tx``) takes host_rst_n asynchronously. The core side
+takes it only through ``u_link_up_sync``, a two-stage synchronizer of the pin as data that the core reset clears.
+Its output is ``link_up`` for the report builder and the byte FIFO's flush, and ``link_rst_n`` for the report FIFO's
+write side, so every core register sees the host reset change on a core_clk edge. The decoder's result handshake and the builder's start are decided from registers alone, so both sides take
+the same decision when a host reset arrives. The parser's reset is ``link_rst_n`` registered once more and held off
+while the parser applies a WRITE, so that a WRITE whose CHECK was taken is applied whole.
+
+The byte FIFO's pointers and both of its pointer synchronizers are cleared by the core reset alone, which clears
+both sides together. A host reset leaves the write pointer where it is, because hi_ready falls at the pin and no
+byte is pushed until it rises again. While ``link_up`` is low, the core side flushes the FIFO: its read pointer is
+loaded from the synchronized write pointer in every cycle and ``byte_valid`` is held low. The core side therefore
+never sees the write pointer jump, and the parser can only take bytes that the host offered. Bytes pushed before
+the pin fell reach the core side within three core_clk cycles, well inside the 26 or more cycles of a 200 ns
+reset, so they are flushed too. The write pointer is held in Gray code alone, and a free entry takes every byte
+offered whether or not it is pushed, so a push cut by the fall of hi_ready either moves the pointer over the byte
+that the host offered or leaves it in place. Bytes that entered the byte FIFO before the host reset can still be
+parsed until ``link_up`` falls, so a packet whose CHECK had arrived may act.
+
+The report FIFO's write side is reset by ``link_rst_n`` on a core_clk edge while its read side, the host side, is
+already in reset, so the host side never reads a jumped write pointer. The read pointer that jumps to 0 at the pin
+passes two more registers on its way to ``wr_free``, and ``link_rst_n`` clears them first.
+
+The builder takes a READ (``status_ack``) when it forms the last register byte of the STATUS report, so no byte
+behind the READ can change a register before its byte is formed. Register ADDR + k is read 4 + k cycles after the
+report starts, and SAMPLE_NUMBER is taken at the start.
+
+The report builder keeps a pending NOTICE for each reset until it is written. The host reset's cause is held in
+``host_cause``, which ``u_notice_reset_sync`` sets and the core reset leaves alone, so a host reset during a core
+reset still gives bit 1. The builder reads it through a two-stage synchronizer, clears it from a register once the
+NOTICE is written, and masks it until the synchronizer shows the clear. A core reset in the cycle of that clear
+can drop it, and bit 1 is then sent again, because the NOTICE that carried it is lost with the report FIFO.
 
 Memories
 --------
@@ -298,15 +439,21 @@ crossing with set_max_delay and a hold false path.
 
 ``brx_reset_sync`` asserts its output asynchronously and releases it after two edges of its clock. There are five:
 the core reset (core_rst_n), the core datapath reset (core reset or the clear after BIST), the host reset
-(host_rst_n, or the core reset seen through a synchronizer), the host-seen-in-core reset, and the reset of the
+(host_rst_n, or the core reset seen through a synchronizer), the host reset alone on core_clk, which sets the
+NOTICE cause, and the reset of the
 host_clk leg of the port-B clock switch, which follows the core reset alone so that a host reset during BIST cannot
 turn both legs on. The sample domain
-uses core_rst_n registered once on smp_clk. In test mode the synchronizers pass their reset input straight through.
+uses core_rst_n registered once on smp_clk. The core side of the host link follows ``u_link_up_sync``, a
+``brx_sync`` of host_rst_n that the core reset clears, which changes on a core_clk edge. It resets the report FIFO's
+write side through ``link_rst_n`` and flushes the byte FIFO through ``link_up``. In test mode the reset synchronizers pass their reset input straight through, and ``link_rst_n`` and the
+parser's reset follow core_rst_n and host_rst_n.
 
 Minimum reset lengths are set by the slowest clock that must see them. core_rst_n must be low for 1 us, which is
 eight smp_clk periods, 50 host_clk cycles and 139 core_clk cycles, enough for every synchronizer and for the host
-side to flush. host_rst_n must be low for 200 ns, ten host_clk cycles, enough for the core side to see it through
-its synchronizer (three core cycles) and for the pointers to clear.
+side to flush. host_rst_n must be low for 200 ns, ten host_clk cycles. The core side sees each edge two to three
+core cycles late (the parser one more, or after the WRITE it is applying, at most 17 cycles), so it stays in reset
+for at least 10 of the 27 core cycles, and it is released at most 29 ns after the pin, while hi_ready rises no
+earlier than the third host_clk edge after it (40 ns).
 
 ======= ==================================== ==================================================================
 mode    clocks                               held by case analysis
@@ -399,7 +546,8 @@ cfg_fll_shift          4
 ====================== ===== =====================================================================
 
 The search of beam 0 gives ``integ_boundary``, a one-cycle pulse in the slot where an integration starts
-(slot_cycle 0), at which the shadowed settings and a committed code take effect. ``bank_in_use[1:0]`` comes from
+(slot_cycle 0), at which the shadowed settings and a committed code take effect. The refiner takes it with
+``cfg_integ_len`` and ``sample_number`` for the integration length of each candidate. ``bank_in_use[1:0]`` comes from
 the candidate list and the channel bank (ORed in brx_core), and holds off a code commit.
 
 Status and events into ``brx_config``: ``agc_step_b0`` (5), ``sample_number`` (28), ``channels_busy`` (5), and
@@ -431,7 +579,21 @@ the event pulses. A candidate found at peak sample n with code phase p = n mod 2
 burst started at sample n - 255, so chip 0 of the next period starts at phase p + 1/2 + pfrac / 16 (positive
 means later). The channel allocated at turn s starts with its code position at 16 (s - p) + 16 - pfrac sixteenths
 at the first sample after the turn, half a sample ahead. Its carrier starts at the frequency word
-4,096 x bin_signed + 256 x bfrac, with bin_signed = 0, 1, 2, -1 for bins 0, 1, 2, 3.
+4,096 x bin_signed + 256 x bfrac, with bin_signed = 0, 1 and -1 for bins 0, 1 and 3. In bin 2, bin_signed is 2 when
+the side bit is 0 (+63.75 kHz, bfrac 0 or negative) and -2 when it is 1 (-63.75 kHz, bfrac 0 or positive).
+
+The list and the bank exchange two more signals:
+
+========================== ===== ========= ================================================================
+signal                     width from      meaning
+========================== ===== ========= ================================================================
+cand_requeue               1     bank      the head goes back to the tail of the queue (one cycle)
+ev_cand_displaced          1     bank      a channel's detection was displaced (one cycle), counted with
+                                           ev_cand_full
+========================== ===== ========= ================================================================
+
+The list keeps the number of queued candidates of each code bank for ``bank_in_use``, since a requeue changes the
+order of the queue.
 
 Channel bank and decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,15 +629,19 @@ res_byte_valid, res_byte_ready  1     decoder   the (res_len - 16) / 8 data byte
 res_byte                        8     decoder
 =============================== ===== ========= ===========================================================
 
-The decoder is free for the next burst after the last data byte has moved.
+The decoder is free for the next burst after the last data byte has moved. ``res_ready`` is formed from registers
+alone (the builder's state, ``link_up``, ``wr_free``, the pending flags and the decoder's state), so the decoder and
+the builder take the handshake at the same edge.
 
 Test and resets
 ~~~~~~~~~~~~~~~
 
 ``brx_core`` makes ``rst_n`` (core reset), ``dp_rst_n`` (datapath reset: core reset, or held by ``brx_mbist`` from
-just before BIST until the clear after it), ``host_rst_n`` in the host domain and its synchronized copy in the core
-domain. The sample capture, sample FIFO and sample number use ``rst_n`` only, so the count runs through BIST. Every
-unit receives ``test_mode`` and ``scan_en`` where it has a clock gate or a clock mux.
+just before BIST until the clear after it), ``host_rst_n`` in the host domain, ``link_rst_n`` and ``link_up`` (the
+host reset through a two-stage synchronizer, changing on core_clk edges) for the core side of the link, and
+``notice_rst_n`` (the host reset alone, asserted asynchronously) for the NOTICE cause. The sample capture, sample
+FIFO and sample number use ``rst_n`` only, so the count runs through BIST. Every unit receives ``test_mode`` and
+``scan_en`` where it has a clock gate or a clock mux.
 
 Pads
 ----
@@ -704,3 +870,65 @@ Changes after the freeze, each with its reason:
   one, and the 496 read-data registers of the eight single-port wrappers were clocked every cycle while their
   macros read on 0.09% (u_cand) to 5.9% (u_nc0, u_nc1) of the sustained run's cycles. The register loads on the
   same cycles as before, so it holds the same value in every cycle.
+
+- ``brx_refiner`` takes the side of a bin-2 peak from the rotation between the half-segment sums of its ring
+  correlation, and the candidate word carries the side in bit 19. ``brx_channel_bank`` starts a bin-2 channel at
+  -2 bins on the -63.75 kHz side. Reason: lone bursts from -63.5 to -48.5 kHz were lost (HEADER_LEN 6, INTEG_LEN
+  2, THRESHOLD 0xFF, 12 LSB over noise of 5 LSB). A burst at -54 kHz was found in bin 2 with bin 3 the stronger
+  neighbour, its channel started at +63.75 kHz plus the fraction, found no reversal and was counted in
+  CAND_EXPIRED, because the bank started bin 2 at +2 bins whatever the side. Near the edge the sign of P+ - P-
+  alone was wrong for about half the detections. The bench run doppler_edge fails before the change and passes
+  after it.
+- ``brx_channel_bank`` scans the head candidate whether or not a channel is free, restarts a channel still in its
+  header from a stronger detection of its burst once that detection is 96 samples old, discards a candidate that
+  matches two channels, displaces the weakest channel still in its header for a candidate four times as strong,
+  and sends a candidate that can do neither back to the tail of the list. ``brx_candidate_list`` writes such a
+  candidate back at its tail, counts the queued candidates of each bank and counts displaced detections in
+  CAND_FULL. ``brx_channel`` can be taken out of its header at its turn, and shows its header state and detection
+  peak to the bank. ``brx_core`` connects the two new signals, and the integration boundary, INTEG_LEN and sample
+  number to the refiner. Reason: lone bursts were lost to their own weaker detections, with register reset values
+  but PAYLOAD_LEN 24. At 24 LSB over noise of 4 LSB, the code sidelobes of the burst's first integration took all
+  ten channels and further sidelobe candidates waited ahead of the burst's own until its header had ended. At
+  +60.6 kHz the first detection, a sidelobe in bin 3 two samples from the peak, took the channel and the
+  detections at the peak were merged into it. At 12 LSB over 5 LSB the first detection, two samples from the peak
+  in the burst's partial first period, did the same. The bench scenes lone_sidelobe, lone_neighbour and lone_partial
+  fail before the change and pass after it. The wait before a restart keeps a channel that is about to find its
+  reversal: a weak burst (8 LSB over noise of 5 LSB, INTEG_LEN 2) whose stronger detection came in the period just
+  before the inverted period restarted its channel just after the reversal's boundary and was lost. A candidate
+  that matched the channels of two bursts restarted the first one found, which could take one burst's channel for
+  the other.
+- ``brx_refiner`` puts the integration length of each detection in bits 18:17 of the candidate word, leaving 17
+  bits of time, and ``brx_channel_bank`` applies the PEAK factors only between detections of the same integration
+  length. Reason: PEAK grows with INTEG_LEN, so after INTEG_LEN was raised from 1 to 4 while every channel was
+  held, a noise detection just over the threshold could displace a weak burst found just over the threshold
+  before the change.
+- ``brx_core`` takes the host reset into the core domain through ``u_link_up_sync``, a ``brx_sync`` of host_rst_n
+  that the core reset clears, and drives ``link_up`` and ``link_rst_n`` (core side of both link FIFOs) from it;
+  the parser's reset is that copy registered once more and held off while the parser applies a WRITE.
+  ``u_link_reset_sync`` is removed, and the host reset alone on core_clk is ``u_notice_reset_sync``. Reason: on the
+  old RTL the reset-domain check (``make rdc``) named the core-reset registers that took the host reset's
+  asynchronous assertion as data: the builder's busy, kind, length, index and lost, the decoder's state through
+  res_ready (from link_up, wr_free, status_req and the NOTICE cause), and brx_config's settings, code banks and
+  counters and brx_mbist through the parser's cfg_write, cfg_write_addr, ev_pkt_error and bist_start. A host reset
+  while the decoder offered a result and the builder waited for room could let one side take the handshake and
+  not the other, and stop every report until a core reset, and a host reset while a WRITE was applied could write
+  a wrong byte or address. Zero-delay simulation cannot show the race; the bench scene reset_offer passes before
+  and after, and the scene reset_write holds a WRITE whole or not at all across a swept host reset.
+- ``brx_report_builder`` reads the host reset's NOTICE cause through a two-stage synchronizer, clears it from a
+  register and masks it until the clear is seen. Reason: the same check, through the cause into the choice of the
+  next report.
+- ``brx_report_builder`` acknowledges a READ when it forms the last register byte of the STATUS report, not when
+  the report starts. Reason: a READ of PKT_ERRORS followed by a stray byte on the next host_clk edge was answered
+  with PKT_ERRORS 0x01, the count of that byte, because the parser took it while the builder had still to read
+  the register. The bench scene read_snapshot fails before the change and passes after it.
+- ``brx_host_rx`` keeps the byte FIFO's pointers and pointer synchronizers out of the host reset (the write side
+  on the core reset alone as seen on host_clk, the read side on the core reset), and flushes the FIFO while
+  ``link_up`` is low by loading the read pointer from the synchronized write pointer, with ``byte_valid`` low. The
+  write pointer is held in Gray code alone, and a free entry takes every byte offered. Reason: a review of the host
+  reset change found that the host reset cleared the write pointer at once, and the cleared pointer could reach
+  the core side's synchronizer one core_clk edge before the pin reached ``u_link_up_sync``. The parser then took
+  the entry at its read pointer, a byte pushed eight bytes earlier, one edge before its reset, so a WRITE or BIST
+  packet cut before its CHECK could act when that byte equalled its CHECK. A simulation of the byte FIFO and
+  parser alone, outside the bench, that delayed the pin into ``u_link_up_sync`` by 0 to 7 ns and swept the fall
+  over a core_clk period failed in 354 of 900 runs before the change and passed all 900 after it. Zero-delay
+  simulation of the chip cannot show it, and the bench has no such run.

@@ -409,14 +409,15 @@ def agc_requantize(i, q, initial_step, hold_step=None):
 
 
 # SEARCH
-def matched_filter_powers(levels, code=DEFAULT_CODE):
+def matched_filter_powers(levels, code=DEFAULT_CODE, cleared=0j):
     """Bin powers P_b(n) of the matched filter, shape (samples, 4).
 
-    Samples before the first are taken as zero, as in a delay line that fills after a reset.
+    Samples before the first read as cleared: zero by default, or 1 + 1j as the design's delay line reads after
+    a reset.
     """
     chips = code_chips(code)
     count = len(levels)
-    padded = np.concatenate([np.zeros(SAMPLES_PER_PERIOD - 1, dtype=np.complex128), levels])
+    padded = np.concatenate([np.full(SAMPLES_PER_PERIOD - 1, cleared, dtype=np.complex128), levels])
     window = np.lib.stride_tricks.sliding_window_view(padded, SAMPLES_PER_PERIOD - 1)[:count]
     segments = np.zeros((count, 4), dtype=np.complex128)
     for segment in range(4):

@@ -38,6 +38,7 @@ NEAR_TIE = 2
 ERROR_SHARE = (0.06, 0.10)
 
 SETTINGS_SAMPLE = 512
+AGC_RELEASE = 1296
 RECORD_BYTES = 64
 INFO_WORDS = 32
 
@@ -63,6 +64,8 @@ class Burst:
         self.errors = []
         self.twinned = twinned
         self.exact = None
+        self.doppler_tolerance = DOPPLER_TOLERANCE
+        self.optional = False
 
     def peak_phase(self):
         return (int(np.ceil(self.arrival)) + 255) % 256
@@ -103,6 +106,12 @@ class Scene:
         self.twin_delay = None
         self.twin_length = None
         self.loop = None
+        self.agc_fixed = None
+        self.agc_release = None
+        self.bin2_sides = False
+        self.lone = None
+        self.first_floor_guard = True
+        self.final_peaks = set()
 
     def regular_schedule(self):
         # The defaults (two periods) hold until the start-up settings apply at sample 512
@@ -161,8 +170,14 @@ def held_step(beams, first, last):
 
 
 def requantized(scene, beam_pins):
-    levels, _ = model.agc_requantize(beam_pins[0], beam_pins[1], scene.agc_step, hold_step=scene.agc_step)
-    return levels
+    if scene.agc_release is None:
+        levels, _ = model.agc_requantize(beam_pins[0], beam_pins[1], scene.agc_step, hold_step=scene.agc_step)
+        return levels
+    # Held until the block in which the bench releases the AGC, running from the held step after that
+    block = scene.agc_release - scene.agc_release % 128
+    held, _ = model.agc_requantize(beam_pins[0][:block], beam_pins[1][:block], scene.agc_step, hold_step=scene.agc_step)
+    running, _ = model.agc_requantize(beam_pins[0][block:], beam_pins[1][block:], scene.agc_step)
+    return np.concatenate([held, running])
 
 
 # SEARCH CHECKS
@@ -206,6 +221,8 @@ def scene_detections(scene, levels, factor):
 def threshold_at(scene, start):
     # The bench applies 0xFF at 512, because the first floor is taken while the delay line fills, and
     # the scene's own threshold from 1,024
+    if not scene.first_floor_guard:
+        return scene.threshold
     value = 0x60
     for sample, threshold in [(SETTINGS_SAMPLE, 0xFF), (1024, scene.threshold)] + scene.threshold_changes:
         if start >= sample:
@@ -301,6 +318,163 @@ def verify_search(scene, beams):
                 inverted = period == burst.header_len - 1
                 if (inverted and value > -REVERSAL_MARGIN) or (not inverted and value < REVERSAL_MARGIN):
                     problems.append("burst at %.2f boundary %d product %.2f" % (burst.arrival, period, value))
+    return problems
+
+
+def verify_sides(scene, beams):
+    """Bursts in bin 2 whose first or strongest detection points to the other side of the bin.
+
+    Near +/-63.75 kHz both neighbours of bin 2 are weak and the sign of P+ - P- rests on noise, so the scene
+    must show the burst's own side at the detection that starts its channel and at the one that may replace it.
+    """
+    problems = []
+    for beam in range(2):
+        levels = requantized(scene, beams[beam])
+        detections = scene_detections(scene, levels, 1.0)
+        for burst in scene.bursts:
+            mine = [entry for entry in detections if burst.beam == beam and belongs(burst, entry[0], beam)]
+            if not mine:
+                continue
+            for sample, bin_index, _, sums in (mine[0], max(mine, key=lambda entry: entry[3][entry[1]])):
+                towards_bin3 = int(sums[3]) - int(sums[1])
+                if bin_index == 2 and (towards_bin3 == 0 or (towards_bin3 > 0) != (burst.doppler_hz < 0)):
+                    problems.append("burst at %.2f, %.0f Hz: detection at %d points to the other side of bin 2" % (
+                        burst.arrival, burst.doppler_hz, sample))
+    return problems
+
+
+def lone_detections(scene, beams, first_floor_scale):
+    """Detections (beam, sample, bin, sums) with the design's integer floor and cleared delay line.
+
+    The first floor is scaled, since the samples before the bench holds the AGC step use the design's own
+    reset step, which is not specified.
+    """
+    found = []
+    for beam, pins in enumerate(beams):
+        powers = model.matched_filter_powers(requantized(scene, pins), CODE_A, cleared=1 + 1j)
+        floor = None
+        for start, length in scene.schedule:
+            if start + 256 * length > scene.sample_count:
+                break
+            sums = model.noncoherent_sums(powers, start, length)
+            if floor is not None:
+                last_period = start + 256 * (length - 1)
+                for phase, bin_index, _ in model.detect(sums, floor, threshold_at(scene, start)):
+                    found.append((beam, last_period + phase, bin_index, sums[phase]))
+            floor = int(sums.sum()) // 1024
+            if start == 0:
+                floor = int(floor * first_floor_scale)
+    return found
+
+
+def lone_order(scene, detections):
+    """Why the lone burst's first detection may take its channel, or None if the scene does not show it.
+
+    sidelobes: code sidelobes of the first integration that holds the burst are decided before its first own
+    detection. neighbour: the first detection is a cell next to the peak in phase and bin. partial: the first
+    detection lies two samples off the peak, in the integration that holds the burst's partial first period.
+    """
+    burst = scene.bursts[0]
+    mine = [entry for entry in detections if entry[0] == burst.beam and belongs(burst, entry[1], burst.beam)]
+    if not mine:
+        return None
+    _, first, first_bin, _ = mine[0]
+    offset = (first % 256 - burst.peak_phase() + 128) % 256 - 128
+    peak_bin = max(mine, key=lambda entry: entry[3][entry[2]])[2]
+    if scene.lone == "sidelobes":
+        ahead = [entry for entry in detections if entry[0] == burst.beam and burst.arrival <= entry[1] < first]
+        return "%d sidelobe detections ahead" % len(ahead) if len(ahead) >= 8 else None
+    if scene.lone == "neighbour":
+        return "first at phase offset %d, bin %d, peak bin %d" % (offset, first_bin, peak_bin) if (
+            offset != 0 and first_bin != peak_bin) else None
+    if scene.lone == "partial":
+        return "first at %d, phase offset %d" % (first, offset) if (
+            abs(offset) == 2 and first < burst.arrival + 256 * scene.integ_len + 255) else None
+    return None
+
+
+# Samples from a channel's start to the boundary product that shows it the reversal
+RESTART_SAMPLES = 13
+REVERSAL_FOUND = 64
+
+
+def allocation_story(scene, detections):
+    """Channels under allocation rules 2 to 4, given every channel free: events (kind, sample, phase, bin, PEAK,
+    bursts of the channels matched), in the order the detections are decided.
+
+    A channel is in its header until REVERSAL_FOUND samples after its burst's reversal, or for ever if it
+    starts after the reversal, since it then never sees it. A restart is a "replace" event.
+    """
+    channels = []
+    events = []
+    for beam, sample, bin_index, sums in sorted(detections, key=lambda entry: (entry[1], entry[0], entry[2])):
+        peak = model.peak_byte(sums[bin_index])
+        phase = sample % 256
+        matched = [channel for channel in channels if channel["beam"] == beam
+                   and abs((phase - channel["phase"] + 128) % 256 - 128) <= 2 and (bin_index - channel["bin"]) % 4 != 2
+                   and sample - channel["sample"] <= 256 * scene.header_len]
+        replaceable = [channel for channel in matched if sample < channel["header_end"]
+                       and (channel["phase"], channel["bin"]) != (phase, bin_index) and peak >= channel["peak"] + 0x10]
+        owners = [index for index, burst in enumerate(scene.bursts) if belongs(burst, sample, beam)]
+        if matched and len(replaceable) < len(matched):
+            events.append(("merge", sample, phase, bin_index, peak, [channel["burst"] for channel in matched]))
+            continue
+        if matched:
+            events.append(("replace", sample, phase, bin_index, peak, [channel["burst"] for channel in matched]))
+            channel = replaceable[0]
+        else:
+            events.append(("start", sample, phase, bin_index, peak, []))
+            channel = {"beam": beam}
+            channels.append(channel)
+        channel.update(phase=phase, bin=bin_index, peak=peak, sample=sample, burst=owners[0] if owners else None)
+        channel["header_end"] = sample + 256 * scene.header_len
+        if owners:
+            reversal = scene.bursts[owners[0]].arrival + 256 * (scene.header_len - 1)
+            if sample + RESTART_SAMPLES < reversal:
+                channel["header_end"] = reversal + REVERSAL_FOUND
+    return events
+
+
+def story_order(scene, detections):
+    """late: a channel restarts after its burst's reversal. replace: the burst's channel restarts at least a
+    period before the reversal and at no later detection. between: a detection matches the channels of two
+    bursts and could replace either."""
+    events = allocation_story(scene, detections)
+    restarts = [event for event in events if event[0] == "replace"]
+    if scene.lone == "late":
+        burst = scene.bursts[0]
+        reversal = burst.arrival + 256 * (scene.header_len - 1)
+        late = [event for event in restarts if event[1] + RESTART_SAMPLES > reversal and event[5] == [0]]
+        return "restart at %d, reversal at %.1f" % (late[0][1], reversal) if late else None
+    if scene.lone == "replace":
+        burst = scene.bursts[0]
+        reversal = burst.arrival + 256 * (scene.header_len - 1)
+        if len(restarts) != 1 or restarts[0][5] != [0] or restarts[0][1] > reversal - 256:
+            return None
+        scene.final_peaks.add(restarts[0][4])
+        return "restart at %d with PEAK %02X" % (restarts[0][1], restarts[0][4])
+    if scene.lone == "between":
+        both = [event for event in restarts if 0 in event[5] and 1 in event[5]]
+        return "detection at %d matches both channels" % both[0][1] if both else None
+    return None
+
+
+def verify_lone(scene, beams):
+    """The lone burst's detections must show the scene's order for a first floor 10% either side."""
+    problems = []
+    counts = []
+    scene.final_peaks = set()
+    for scale in (0.9, 1.0, 1.1):
+        detections = lone_detections(scene, beams, scale)
+        counts.append(len(detections))
+        order = story_order if scene.lone in ("late", "replace", "between") else lone_order
+        if order(scene, detections) is None:
+            problems.append("no %s order with the first floor scaled by %.1f" % (scene.lone, scale))
+    if scene.first_floor_guard and len(set(counts)) > 1:
+        problems.append("detection count %s rests on the first floor" % counts)
+    if len(scene.final_peaks) > 1:
+        problems.append("PEAK of the restart rests on the first floor")
+    scene.detection_range = min(counts), max(counts)
     return problems
 
 
@@ -414,6 +588,8 @@ def write_case(scene, beams, info):
                          | (burst.bank << 3) | (int(bool(burst.decodes)) << 4))
             if burst.exact:
                 record[0] |= 0x20 | (int(burst.exact[1]) << 6)
+            if burst.optional:
+                record[0] |= 0x80
             record[1] = burst.payload_len
             record[2] = burst.header_len
             arrival = int(round(burst.arrival * 16)) & 0xFFFFFFFF
@@ -421,7 +597,7 @@ def write_case(scene, beams, info):
             doppler = model.doppler_field(burst.doppler_hz)
             record[8:10] = [doppler >> 8, doppler & 0xFF]
             record[10] = ARRIVAL_TOLERANCE
-            record[11] = DOPPLER_TOLERANCE
+            record[11] = burst.doppler_tolerance
             last = burst.last_sample()
             record[12:16] = [(last >> shift) & 0xFF for shift in (24, 16, 8, 0)]
             exact = refined_detection(scene, burst, beams[burst.beam]) if scene.loop else None
@@ -429,6 +605,9 @@ def write_case(scene, beams, info):
                 peak, refined, start = exact
                 record[16:20] = [1, peak, refined >> 8, refined & 0xFF]
                 record[20:24] = [(start >> shift) & 0xFF for shift in (24, 16, 8, 0)]
+            if scene.final_peaks and burst is scene.bursts[0]:
+                record[16] |= 2
+                record[17] = min(scene.final_peaks)
             data = burst.exact[0] if burst.exact else burst.data
             record[32:32 + len(data)] = data
             handle.write("".join("%02x" % byte for byte in record) + "\n")
@@ -458,17 +637,21 @@ def build(make, attempts=60):
     for attempt in range(attempts):
         scene, info = make(attempt)
         beams = render(scene)
-        scene.agc_step = held_step(beams, 300, 1200)
+        scene.agc_step = scene.agc_fixed or held_step(beams, 300, 1200)
         if not scene.bursts:
             write_case(scene, beams, info)
             found = sum(len(scene_detections(scene, requantized(scene, pins), 1.0)) for pins in beams)
             print("%-16s attempt %2d: noise alone, %d detections in the float model, step %d" % (
                 scene.name, attempt, found, scene.agc_step))
             return scene
-        problems = verify_search(scene, beams)
+        problems = verify_lone(scene, beams) if scene.lone else verify_search(scene, beams)
+        if not problems and scene.bin2_sides:
+            problems = verify_sides(scene, beams)
         if not problems:
             problems = verify_decoding(scene, beams)
         if not problems:
+            if scene.lone:
+                info[9], info[10] = scene.detection_range
             write_case(scene, beams, info)
             decoded = sum(1 for burst in scene.bursts if burst.decodes)
             print("%-16s attempt %2d: %2d bursts, %2d decode in the ideal receiver, step %d" % (
@@ -582,6 +765,24 @@ def reset_host(attempt):
     return scene, {8: lost.last_sample() - 40, 9: lost.last_sample() + 260}
 
 
+def reset_offer(attempt):
+    # The first burst finishes while the host holds the report FIFO full, and a host reset comes while its
+    # result waits. It may be reported after the reset or counted in REPORTS_LOST. The second burst, on the
+    # other beam, ends after the reset and must be reported.
+    generator = np.random.default_rng(900 + attempt)
+    scene = Scene("reset_offer", 0, 6.0, 900 + attempt, threshold=0xFF)
+    waiting = Burst(0, early(generator), 12.0, bin_centre(generator), generator.uniform(0, 360), 24, 5, CODE_A, 1,
+                    reported=False, must_decode=True, seed=901)
+    waiting.tracked = True
+    waiting.optional = True
+    following = Burst(1, waiting.last_sample() + 100 + generator.integers(0, 16 * 200) / 16.0, 12.0,
+                      bin_centre(generator), generator.uniform(0, 360), 24, 5, CODE_A, 1, must_decode=True, seed=902)
+    scene.bursts += [waiting, following]
+    scene.sample_count = following.last_sample() + 400
+    scene.schedule = scene.regular_schedule()
+    return scene, {8: waiting.last_sample() - 300, 9: waiting.last_sample() + 300}
+
+
 def wave(scene, generator, channels, seed, last_phase):
     # Every burst starts in the first integration, which has no floor, so that no later integration sees
     # a step in input power
@@ -637,9 +838,73 @@ def noise(attempt):
     return scene, {8: scene.search_until - 400, 9: scene.search_until}
 
 
+def doppler_edge(attempt):
+    # Lone bursts on both sides of bin 2, each well after the previous one has been reported. At these
+    # settings the refiner's fraction is 0 to 3/16 bin towards bin 3 for -54 kHz, so the channel starts up
+    # to 78 DOPPLER units from the burst, and 96 units leave room for the loop's dither. A start on the
+    # wrong side of bin 2 is about 1,000 units out.
+    generator = np.random.default_rng(700 + attempt)
+    scene = Scene("doppler_edge", 0, 5.0, 700 + attempt, header_len=6, threshold=0xFF)
+    scene.agc_fixed = 4
+    scene.bin2_sides = True
+    arrival = early(generator)
+    for index, doppler in enumerate((-54e3, -50e3, -58e3, -62e3, 54e3, 62e3)):
+        burst = Burst(0, arrival, 12.0, doppler, generator.uniform(0, 360), 24, 6, CODE_A, 1, must_decode=True,
+                      seed=701 + index)
+        burst.doppler_tolerance = 96
+        scene.bursts.append(burst)
+        arrival = burst.last_sample() + 300 + generator.integers(0, 16 * 100) / 16.0
+    scene.sample_count = scene.bursts[-1].last_sample() + 400
+    scene.schedule = scene.regular_schedule()
+    return scene, {}
+
+
+def lone(name, kind, sigma, amplitude, doppler_hz, payload_len, first_arrival, spread, guard=True,
+         release=AGC_RELEASE, threshold=0x60, seed_base=None, pair=None):
+    # One burst with the registers at their reset values, PAYLOAD_LEN aside, whose own weaker detections
+    # come before its peak. Word 8 is a sample by which every channel has finished, and words 9 and 10
+    # bound the number of detections on both beams. Word 25 bit 0 keeps THRESHOLD from the start, without
+    # the 0xFF of the first floor, and word 26 is the sample from which the AGC runs (0 to hold it).
+    # With pair, a second burst of the same strength follows pair samples later on the same beam, and
+    # neither burst needs to be reported, since two bursts this close may be lost or fail their CRC.
+    def make(attempt):
+        seed = (800 + 100 * len(kind) if seed_base is None else seed_base) + attempt
+        generator = np.random.default_rng(seed)
+        scene = Scene(name, 0, sigma, seed, header_len=6, payload_len=payload_len, threshold=threshold)
+        scene.lone = kind
+        scene.first_floor_guard = guard
+        scene.agc_release = release
+        arrival = first_arrival + generator.integers(0, 16 * spread) / 16.0
+        doppler = doppler_hz if doppler_hz is not None else generator.uniform(-40e3, 40e3)
+        burst = Burst(0, arrival, amplitude, doppler, generator.uniform(0, 360), payload_len, 6, CODE_A, 1,
+                      must_decode=pair is None, seed=seed)
+        scene.bursts.append(burst)
+        if pair is not None:
+            second = Burst(0, arrival + pair, amplitude, doppler, generator.uniform(0, 360), payload_len, 6, CODE_A, 1,
+                           reported=False, seed=seed + 50)
+            for member in (burst, second):
+                member.reported = False
+                member.optional = True
+            scene.bursts.append(second)
+        finished = max(member.last_sample() for member in scene.bursts) + 300
+        scene.sample_count = finished + 100
+        scene.schedule = scene.regular_schedule()
+        return scene, {8: finished, 25: 0 if guard else 1, 26: release or 0}
+    make.__name__ = name
+    return make
+
+
 def main():
     only = sys.argv[1:]
-    makers = [long_burst, acquisition, config, mbist_traffic, reset_host, noise]
+    makers = [long_burst, acquisition, config, mbist_traffic, reset_host, noise, doppler_edge, reset_offer]
+    makers += [lone("lone_sidelobe", "sidelobes", 4.0, 24.0, 11.6e3, 24, 4005.5, 1),
+               lone("lone_neighbour", "neighbour", 4.0, 24.0, 60.6e3, 24, 1800, 256),
+               lone("lone_partial", "partial", 5.0, 12.0, None, 96, 300, 200, guard=False, release=None)]
+    makers += [lone("late_replace", "late", 5.0, 8.0, -14978.0, 24, 1082, 1, guard=False, release=768, seed_base=1561),
+               lone("pair_between", "between", 5.0, 10.0, None, 24, 1082, 1, guard=False, release=None,
+                    seed_base=1985, pair=2.5),
+               lone("replace_once", "replace", 5.0, 16.0, None, 24, 1082, 1, threshold=0x80, release=None,
+                    seed_base=1715)]
     makers += [workload(channels) for channels in range(8, 17)]
     makers += [crowd(channels) for channels in range(8, 17)]
     for make in makers:

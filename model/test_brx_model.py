@@ -180,6 +180,15 @@ def test_search_finds_lone_burst_at_its_phase():
     assert phases <= {98, 99, 100, 101}
 
 
+def test_cleared_delay_line_reaches_only_the_first_period():
+    generator = np.random.default_rng(11)
+    levels = generator.choice([-3, -1, 1, 3], 700) + 1j * generator.choice([-3, -1, 1, 3], 700)
+    empty = model.matched_filter_powers(levels)
+    cleared = model.matched_filter_powers(levels, cleared=1 + 1j)
+    assert np.array_equal(empty[255:], cleared[255:])
+    assert not np.array_equal(empty[:255], cleared[:255])
+
+
 def worst_sidelobe(code):
     chips = model.code_chips(code)
     worst = 0
@@ -233,3 +242,41 @@ def test_code_fraction_follows_the_chip_edge():
     half[255:511] = wave / 2
     half[256:512] += wave / 2
     assert model.code_fraction((half, quiet), 511, 0) == 0
+
+
+def story_scene(arrivals):
+    scene = make_cases.Scene("story", 4096, 5.0, 0, header_len=6)
+    for arrival in arrivals:
+        scene.bursts.append(make_cases.Burst(0, arrival, 8.0, 0.0, 0.0, 24, 6, make_cases.CODE_A, 1))
+    return scene
+
+
+def detection(sample, bin_index, peak):
+    sums = np.zeros(4)
+    sums[bin_index] = model.peak_value(peak)
+    return 0, sample, bin_index, sums
+
+
+def test_story_restarts_only_for_twice_the_peak():
+    scene = story_scene([1082.0])
+    events = make_cases.allocation_story(scene, [detection(1337, 0, 0x7A), detection(1849, 0, 0x89),
+                                                 detection(1850, 0, 0x8A), detection(1850, 0, 0x9A)])
+    assert [event[0] for event in events] == ["start", "merge", "replace", "merge"]
+
+
+def test_story_restart_after_the_reversal_is_late():
+    scene = story_scene([1082.0])
+    scene.lone = "late"
+    early = [detection(1337, 0, 0x7A), detection(1850, 3, 0x8A)]
+    assert make_cases.story_order(scene, early) is None
+    assert make_cases.story_order(scene, early[:1] + [detection(2361, 3, 0x8A)]) is not None
+
+
+def test_story_finds_a_detection_between_two_channels():
+    scene = story_scene([1082.0, 1085.0])
+    scene.lone = "between"
+    events = [detection(1337, 0, 0x8A), detection(1340, 0, 0x8A), detection(1851, 0, 0x9A)]
+    assert make_cases.allocation_story(scene, events)[2][5] == [0, 1]
+    assert make_cases.story_order(scene, events) is not None
+    events[2] = detection(1851, 0, 0x99)
+    assert make_cases.story_order(scene, events) is None

@@ -19,6 +19,7 @@ module brx_channel (
   input  logic        allocate,
   input  logic        record_free,
   input  logic        release_channel,
+  input  logic        evict_channel,
   input  logic [3:0]  finish_count,
   input  logic        forget_fields,
   input  logic [3:0]  request_head_next,
@@ -30,6 +31,7 @@ module brx_channel (
   input  logic [1:0]  start_bin,
   input  logic [7:0]  start_time,
   input  logic [7:0]  start_peak,
+  input  logic [1:0]  start_integration,
   input  logic [11:0] start_position,
   input  logic [19:0] start_frequency,
   input  logic [3:0]  start_header_len,
@@ -52,6 +54,9 @@ module brx_channel (
   input  logic        result_abandon,
 
   output logic        busy,
+  output logic        searching,
+  output logic [7:0]  detect_peak,
+  output logic [1:0]  detect_integration,
   output logic [1:0]  bank_use
 );
 
@@ -107,6 +112,7 @@ module brx_channel (
   logic               fields_valid;       // the detection fields hold a burst since the reset
   logic               turn_delayed;
   logic [7:0]         peak;
+  logic [1:0]         integration;        // INTEG_LEN - 1 of the detection
   logic [3:0]         header_len;
   logic [7:0]         length;             // PAYLOAD_LEN + 5
   logic [2:0]         soft_shift;
@@ -409,6 +415,7 @@ module brx_channel (
     bin         <= start_bin;
     detect_time <= start_time;
     peak        <= start_peak;
+    integration <= start_integration;
     header_len  <= start_header_len;
     length      <= start_length;
     soft_shift  <= start_soft_shift;
@@ -501,6 +508,12 @@ module brx_channel (
       end
 
       if (turn && release_channel && (state == DONE)) begin
+        state <= IDLE;
+      end
+
+      // The bank takes a channel out of its header for a stronger candidate, which then starts it at its next
+      // turn. The bank drops the loop filter's job of this turn, so no result can act on the freed channel.
+      if (turn && evict_channel && (state == HEADER)) begin
         state <= IDLE;
       end
 
@@ -621,7 +634,10 @@ module brx_channel (
     endcase
   end
 
-  assign busy     = state != IDLE;
-  assign bank_use = {busy && code_bank, busy && !code_bank};
+  assign busy               = state != IDLE;
+  assign searching          = state == HEADER;
+  assign detect_peak        = peak;
+  assign detect_integration = integration;
+  assign bank_use           = {busy && code_bank, busy && !code_bank};
 
 endmodule

@@ -30,6 +30,8 @@ module brx_channel_bank #(
   input  logic         cand_valid,
   input  logic [47:0]  cand_data,
   output logic         cand_pop,
+  output logic         cand_requeue,
+  output logic         ev_cand_displaced,
   output logic         rec_wr_valid,
   input  logic         rec_wr_ready,
   output logic [3:0]   rec_wr_channel,
@@ -85,7 +87,11 @@ module brx_channel_bank #(
   // CHANNELS
   logic [65:0]             read_words [16];
   logic [NUM_CHANNELS-1:0] busy;
+  logic [NUM_CHANNELS-1:0] searching;
+  logic [7:0]              detect_peaks [NUM_CHANNELS];
+  logic [1:0]              detect_integrations [NUM_CHANNELS];
   logic [1:0]              bank_use [NUM_CHANNELS];
+  logic                    evict_now;
   logic                    chip;
   logic                    allocate;
   logic                    record_free;
@@ -123,6 +129,7 @@ module brx_channel_bank #(
       .allocate              (allocate),
       .record_free           (record_free),
       .release_channel       (release_now),
+      .evict_channel         (evict_now),
       .finish_count          (finish_count),
       .forget_fields         (forget),
       .request_head_next     (head_next),
@@ -132,6 +139,7 @@ module brx_channel_bank #(
       .start_bin             (cand_data[33:32]),
       .start_time            (cand_data[12:5]),
       .start_peak            (cand_data[27:20]),
+      .start_integration     (cand_data[18:17]),
       .start_position        (start_position),
       .start_frequency       (start_frequency),
       .start_header_len      (cfg_header_len),
@@ -150,6 +158,9 @@ module brx_channel_bank #(
       .result_check          (result_check),
       .result_abandon        (result_abandon),
       .busy                  (busy[channel]),
+      .searching             (searching[channel]),
+      .detect_peak           (detect_peaks[channel]),
+      .detect_integration    (detect_integrations[channel]),
       .bank_use              (bank_use[channel])
     );
   end
@@ -241,11 +252,12 @@ module brx_channel_bank #(
 
   // LOOP FILTER
   logic timeout;
+  logic word_evicted;
 
   brx_loop_filter u_loop_filter (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .job_valid             (word_valid),
+    .job_valid             (word_valid && !word_evicted),
     .job_kind              (word[2:0]),
     .job_channel           (word_channel),
     .job_payload           (word[49:12]),
@@ -277,15 +289,21 @@ module brx_channel_bank #(
   logic [3:0]  cand_pfrac;
   logic [1:0]  cand_bin;
   logic [3:0]  cand_bfrac;
-  logic [19:0] cand_time;
+  logic [7:0]  cand_peak;
+  logic        cand_side;
+  logic [1:0]  cand_integration;
+  logic [16:0] cand_time;
 
-  assign cand_beam  = cand_data[47];
-  assign cand_bank  = cand_data[46];
-  assign cand_phase = cand_data[45:38];
-  assign cand_pfrac = cand_data[37:34];
-  assign cand_bin   = cand_data[33:32];
-  assign cand_bfrac = cand_data[31:28];
-  assign cand_time  = cand_data[19:0];
+  assign cand_beam        = cand_data[47];
+  assign cand_bank        = cand_data[46];
+  assign cand_phase       = cand_data[45:38];
+  assign cand_pfrac       = cand_data[37:34];
+  assign cand_bin         = cand_data[33:32];
+  assign cand_bfrac       = cand_data[31:28];
+  assign cand_peak        = cand_data[27:20];
+  assign cand_side        = cand_data[19];
+  assign cand_integration = cand_data[18:17];
+  assign cand_time        = cand_data[16:0];
 
   // MERGE, TIME-OUT AND AGEING
   // One subtractor serves all three, in units of 32 samples. A channel shows the detection time of
@@ -314,18 +332,27 @@ module brx_channel_bank #(
                           && ({1'b0, elapsed} > {1'b0, word_header_len, 4'd0} - 9'd8);
 
   // EXPIRY
-  logic [19:0] age;
+  logic [16:0] age;
   logic        expired;
 
-  assign age     = sample_number[19:0] - cand_time;
-  assign expired = age > {8'd0, cfg_header_len - 4'd1, 8'd0};
+  assign age     = sample_number[16:0] - cand_time;
+  assign expired = age > {5'd0, cfg_header_len - 4'd1, 8'd0};
+
+  // A channel has judged the period boundary after the candidate's peak within 74 samples: the first
+  // segment ends 64 samples after the boundary, its dot product leaves the loop filter six turns
+  // later, and the channel's boundary lies up to 2.5 samples after the candidate's. A replacement
+  // waits for 96 samples, so that a channel that has just found its reversal is kept.
+  logic settled;
+
+  assign settled = age >= 17'd96;
 
   // START VALUES
   // The channel starts at its next turn, on the sample after this one: chip 0 of a period lies at
   // phase + 1/2 + pfrac / 16. The code position runs half a sample ahead of that, which puts the
   // chip edges of the replica in the middle of the best alignment on the sample grid.
   // The candidate's part of the position is registered. The head candidate only changes while
-  // cand_valid is low, and a start comes at least five slots after it rises.
+  // cand_valid is low, and a start comes at least five slots after it rises. Bin 2 starts at -2 bins
+  // when the candidate lies on the -63.75 kHz side.
   logic       pfrac_positive;
   logic [7:0] start_offset;
   logic [3:0] start_fraction;
@@ -339,7 +366,7 @@ module brx_channel_bank #(
   end
 
   assign start_position  = {sample_number[7:0] + start_offset, start_fraction};
-  assign start_bin_word  = {cand_bin[1] && cand_bin[0], cand_bin, 4'd0} + {{3{cand_bfrac[3]}}, cand_bfrac};
+  assign start_bin_word  = {cand_bin[1] && (cand_bin[0] || cand_side), cand_bin, 4'd0} + {{3{cand_bfrac[3]}}, cand_bfrac};
   assign start_frequency = {{5{start_bin_word[6]}}, start_bin_word, 8'd0};
   assign start_length    = cfg_payload_len + 8'd5;
 
@@ -347,6 +374,7 @@ module brx_channel_bank #(
   typedef enum logic [1:0] {
     ALLOC_IDLE,
     ALLOC_SCAN,
+    ALLOC_EVICT,
     ALLOC_START
   } alloc_state_t;
 
@@ -355,14 +383,64 @@ module brx_channel_bank #(
   logic         merged;
   logic         found_free;
   logic [3:0]   free_channel;
+  logic         found_replace;
+  logic [3:0]   replace_channel;
+  logic         found_weakest;
+  logic [3:0]   weakest_channel;
+  logic [7:0]   weakest_peak;
+  logic         displace;          // the eviction makes room for a stronger burst
   logic         decide;
+  logic         target_turn;
 
   // A tracking channel shows its detection fields on at least one turn in four, and a record can
   // take one such turn, so the scan lasts five slots
-  assign scanning = alloc_state == ALLOC_SCAN;
-  assign decide   = scanning && quant_valid && (rounds == 3'd4);
-  assign allocate = (alloc_state == ALLOC_START) && (turn_channel == free_channel) && turn_valid && !turn_late
-                    && !alloc_hold;
+  assign scanning    = alloc_state == ALLOC_SCAN;
+  assign decide      = scanning && quant_valid && (rounds == 3'd4);
+  assign target_turn = (turn_channel == free_channel) && turn_valid && !turn_late && !alloc_hold;
+  assign allocate    = (alloc_state == ALLOC_START) && target_turn;
+  assign evict_now   = (alloc_state == ALLOC_EVICT) && target_turn;
+
+  // STATE OF THE CHANNELS
+  // Header state and detection of the channel whose word is in the register, and state of the target
+  logic       word_searching;
+  logic [7:0] word_peak;
+  logic [1:0] word_integration;
+  logic       target_searching;
+  logic       target_busy;
+
+  always_comb begin
+    word_searching   = 1'b0;
+    word_peak        = '0;
+    word_integration = '0;
+    target_searching = 1'b0;
+    target_busy      = 1'b0;
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      if (word_channel == 4'(channel)) begin
+        word_searching   = searching[channel];
+        word_peak        = detect_peaks[channel];
+        word_integration = detect_integrations[channel];
+      end
+      if (free_channel == 4'(channel)) begin
+        target_searching = searching[channel];
+        target_busy      = busy[channel];
+      end
+    end
+  end
+
+  // PEAK FACTORS
+  // The PEAK bytes are floating, so adding 0x10 to the exponent asks for twice the sum and 0x20 for four times.
+  // Sums scale with INTEG_LEN, so only detections of the same integration length are compared.
+  logic same_place;
+  logic comparable;
+  logic replaceable;
+  logic weaker;
+  logic displacing;
+
+  assign same_place  = (word[19:12] == cand_phase) && (word[21:20] == cand_bin);
+  assign comparable  = word_searching && (word_integration == cand_integration);
+  assign replaceable = comparable && !same_place && ({1'b0, cand_peak} >= {1'b0, word_peak} + 9'h010);
+  assign weaker      = !found_weakest || (word_peak < weakest_peak);
+  assign displacing  = found_weakest && ({1'b0, cand_peak} >= {1'b0, weakest_peak} + 9'h020);
 
   // EXPIRY EVENTS
   // A channel that gives up without finding the reversal was started after its header had ended, so it
@@ -384,48 +462,115 @@ module brx_channel_bank #(
 
   assign ev_cand_expired = expire_now || abandon_now || abandon_late;
 
+  // The job of an evicted channel's turn is dropped, so that no loop result acts on the freed channel
+  logic evicted;
+
+  assign evicted = evict_now && target_searching;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_state     <= ALLOC_IDLE;
-      rounds          <= 3'd0;
-      merged          <= 1'b0;
-      found_free      <= 1'b0;
-      free_channel    <= 4'd0;
-      cand_pop        <= 1'b0;
-      expire_now      <= 1'b0;
-      ev_cand_merged  <= 1'b0;
+      word_evicted <= 1'b0;
     end else begin
-      cand_pop        <= 1'b0;
-      expire_now      <= 1'b0;
-      ev_cand_merged  <= 1'b0;
+      word_evicted <= evicted;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_state       <= ALLOC_IDLE;
+      rounds            <= 3'd0;
+      merged            <= 1'b0;
+      found_free        <= 1'b0;
+      free_channel      <= 4'd0;
+      found_replace     <= 1'b0;
+      replace_channel   <= 4'd0;
+      found_weakest     <= 1'b0;
+      weakest_channel   <= 4'd0;
+      weakest_peak      <= 8'd0;
+      displace          <= 1'b0;
+      cand_pop          <= 1'b0;
+      cand_requeue      <= 1'b0;
+      expire_now        <= 1'b0;
+      ev_cand_merged    <= 1'b0;
+      ev_cand_displaced <= 1'b0;
+    end else begin
+      cand_pop          <= 1'b0;
+      cand_requeue      <= 1'b0;
+      expire_now        <= 1'b0;
+      ev_cand_merged    <= 1'b0;
+      ev_cand_displaced <= 1'b0;
       case (alloc_state)
         ALLOC_IDLE: begin
-          if (cand_valid && !alloc_hold && !(&busy) && quant_valid) begin
-            alloc_state <= ALLOC_SCAN;
-            rounds      <= 3'd0;
-            merged      <= 1'b0;
-            found_free  <= 1'b0;
+          if (cand_valid && !alloc_hold && quant_valid) begin
+            alloc_state   <= ALLOC_SCAN;
+            rounds        <= 3'd0;
+            merged        <= 1'b0;
+            found_free    <= 1'b0;
+            found_replace <= 1'b0;
+            found_weakest <= 1'b0;
           end
         end
         ALLOC_SCAN: begin
-          if (match) begin
+          // A candidate that matches two channels restarts neither
+          if (match && (!replaceable || (found_replace && (word_channel != replace_channel)))) begin
             merged <= 1'b1;
+          end
+          if (match && replaceable && !found_replace) begin
+            found_replace   <= 1'b1;
+            replace_channel <= word_channel;
           end
           if ((kind == KIND_FREE) && word_valid && !found_free) begin
             found_free   <= 1'b1;
             free_channel <= word_channel;
           end
+          if (word_valid && comparable && weaker) begin
+            found_weakest   <= 1'b1;
+            weakest_channel <= word_channel;
+            weakest_peak    <= word_peak;
+          end
           if (quant_valid) begin
             rounds <= rounds + 3'd1;
           end
           if (decide) begin
+            displace <= 1'b0;
             if (expired || merged) begin
-              alloc_state     <= ALLOC_IDLE;
-              cand_pop        <= 1'b1;
-              expire_now      <= expired;
-              ev_cand_merged  <= !expired;
-            end else begin
+              alloc_state    <= ALLOC_IDLE;
+              cand_pop       <= 1'b1;
+              expire_now     <= expired;
+              ev_cand_merged <= !expired;
+            end else if (found_replace && !settled) begin
+              alloc_state  <= ALLOC_IDLE;
+              cand_requeue <= 1'b1;
+            end else if (found_replace) begin
+              alloc_state  <= ALLOC_EVICT;
+              free_channel <= replace_channel;
+            end else if (found_free) begin
               alloc_state <= ALLOC_START;
+            end else if (displacing) begin
+              alloc_state  <= ALLOC_EVICT;
+              free_channel <= weakest_channel;
+              displace     <= 1'b1;
+            end else begin
+              alloc_state  <= ALLOC_IDLE;
+              cand_requeue <= 1'b1;
+            end
+          end
+        end
+        // The scan read the target up to five slots ago. A channel that has found its reversal since then is
+        // kept, and one that has been released is simply allocated.
+        ALLOC_EVICT: begin
+          if (alloc_hold) begin
+            alloc_state <= ALLOC_IDLE;
+          end else if (evict_now) begin
+            if (target_searching || !target_busy) begin
+              alloc_state       <= ALLOC_START;
+              ev_cand_merged    <= target_searching && !displace;
+              ev_cand_displaced <= target_searching && displace;
+            end else begin
+              alloc_state    <= ALLOC_IDLE;
+              cand_pop       <= !displace;
+              cand_requeue   <= displace;
+              ev_cand_merged <= !displace;
             end
           end
         end
@@ -555,7 +700,8 @@ module brx_channel_bank #(
     if (!rst_n) begin
       channels_busy <= 5'd0;
     end else begin
-      channels_busy <= channels_busy + 5'(allocate) - 5'(release_now && turn_valid) - 5'(result_abandon);
+      channels_busy <= channels_busy + 5'(allocate) - 5'(release_now && turn_valid) - 5'(result_abandon) -
+                       5'(evicted);
     end
   end
 

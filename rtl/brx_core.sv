@@ -52,11 +52,15 @@ module brx_core #(
   // RESETS
   logic rst_n;                         // core reset
   logic dp_rst_n;                      // datapath reset, also held by memory BIST
-  logic link_rst_n;                    // core side of the host link, either reset
+  logic link_rst_n;                    // core side of the host link, either reset, asserted on core_clk
   logic host_side_rst_n;               // host domain, either reset
-  logic switch_host_rst_n;             // host-domain leg of the port-B clock switch, core reset alone
+  logic switch_host_rst_n;             // host domain, core reset alone (port-B clock switch, byte FIFO pointers)
+  logic notice_rst_n;                  // host reset alone, for the NOTICE cause
   logic dp_hold_n;
   logic link_up;
+  logic parser_rst_n;                  // link reset, held off while a WRITE is applied
+  logic parser_run;
+  logic parser_applying;
 
   brx_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -73,13 +77,6 @@ module brx_core #(
     .rst_out_n (dp_rst_n)
   );
 
-  brx_reset_sync u_link_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n && host_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (link_rst_n)
-  );
-
   brx_reset_sync u_host_reset_sync (
     .clk       (host_clock),
     .rst_in_n  (core_rst_n && host_rst_n),
@@ -94,12 +91,34 @@ module brx_core #(
     .rst_out_n (switch_host_rst_n)
   );
 
-  // Host reset alone in the core domain, for the NOTICE cause; a core reset leaves it alone
-  brx_reset_sync u_link_up_sync (
+  // The host reset enters the core domain as data, so that the link's core side and every core register
+  // that reads it see the reset change on a core_clk edge, never between edges
+  brx_sync u_link_up_sync (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .d     (host_rst_n),
+    .q     (link_up)
+  );
+
+  assign link_rst_n = test_mode ? core_rst_n && host_rst_n : link_up;
+
+  // A host reset waits for a WRITE that is being applied, so that a packet whose CHECK was taken acts whole
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parser_run <= 1'b0;
+    end else begin
+      parser_run <= link_up || parser_applying;
+    end
+  end
+
+  assign parser_rst_n = test_mode ? core_rst_n && host_rst_n : parser_run;
+
+  // Host reset alone, for the NOTICE cause; a core reset leaves it alone
+  brx_reset_sync u_notice_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (host_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (link_up)
+    .rst_out_n (notice_rst_n)
   );
 
   // CONFIGURATION SIGNALS
@@ -404,6 +423,8 @@ module brx_core #(
   logic        cand_valid;
   logic [47:0] cand_data;
   logic        cand_pop;
+  logic        cand_requeue;
+  logic        ev_cand_displaced;
   logic        rec_wr_valid;
   logic        rec_wr_ready;
   logic [3:0]  rec_wr_channel;
@@ -461,6 +482,9 @@ module brx_core #(
     .det_peak           (det_peak),
     .det_upper          (det_upper),
     .det_lower          (det_lower),
+    .integ_boundary     (integ_boundary),
+    .cfg_integ_len      (cfg_integ_len),
+    .sample_number      (sample_number),
     .code_bank0         (code_bank0),
     .code_bank1         (code_bank1),
     .ring_rd_valid      (ring_rd_valid),
@@ -485,6 +509,8 @@ module brx_core #(
     .cand_valid        (cand_valid),
     .cand_data         (cand_data),
     .cand_pop          (cand_pop),
+    .cand_requeue      (cand_requeue),
+    .ev_cand_displaced (ev_cand_displaced),
     .rec_wr_valid      (rec_wr_valid),
     .rec_wr_ready      (rec_wr_ready),
     .rec_wr_channel    (rec_wr_channel),
@@ -569,6 +595,8 @@ module brx_core #(
     .cand_valid          (cand_valid),
     .cand_data           (cand_data),
     .cand_pop            (cand_pop),
+    .cand_requeue        (cand_requeue),
+    .ev_cand_displaced   (ev_cand_displaced),
     .rec_wr_valid        (rec_wr_valid),
     .rec_wr_ready        (rec_wr_ready),
     .rec_wr_channel      (rec_wr_channel),
@@ -771,23 +799,25 @@ module brx_core #(
   );
 
   brx_host_rx u_host_rx (
-    .host_clk   (host_clock),
-    .host_rst_n (host_side_rst_n),
-    .scan_en    (scan_en),
-    .hi_data    (hi_data),
-    .hi_valid   (hi_valid),
-    .hi_ready   (hi_ready),
-    .hold       (quiesce_req_host),
-    .clk        (core_clk),
-    .rst_n      (link_rst_n),
-    .byte_valid (byte_valid),
-    .byte_data  (byte_data),
-    .byte_pop   (byte_pop)
+    .host_clk        (host_clock),
+    .host_rst_n      (host_side_rst_n),
+    .host_core_rst_n (switch_host_rst_n),
+    .scan_en         (scan_en),
+    .hi_data         (hi_data),
+    .hi_valid        (hi_valid),
+    .hi_ready        (hi_ready),
+    .hold            (quiesce_req_host),
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .link_up         (link_up),
+    .byte_valid      (byte_valid),
+    .byte_data       (byte_data),
+    .byte_pop        (byte_pop)
   );
 
   brx_packet_parser u_packet_parser (
     .clk            (core_clk),
-    .rst_n          (link_rst_n),
+    .rst_n          (parser_rst_n),
     .scan_en        (scan_en),
     .byte_valid     (byte_valid),
     .byte_data      (byte_data),
@@ -802,7 +832,8 @@ module brx_core #(
     .bist_start     (bist_start),
     .bist_self_test (bist_start_self_test),
     .bist_busy      (bist_busy),
-    .ev_pkt_error   (ev_pkt_error)
+    .ev_pkt_error   (ev_pkt_error),
+    .applying       (parser_applying)
   );
 
   brx_report_builder u_report_builder (
@@ -810,6 +841,7 @@ module brx_core #(
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .link_up           (link_up),
+    .notice_rst_n      (notice_rst_n),
     .report_hold       (report_hold),
     .report_quiet      (report_quiet),
     .wr_valid          (wr_valid),

@@ -16,7 +16,8 @@ module brx_packet_parser (
   output logic       bist_start,
   output logic       bist_self_test,
   input  logic       bist_busy,
-  output logic       ev_pkt_error
+  output logic       ev_pkt_error,
+  output logic       applying
 );
 
   localparam logic [7:0] START_BYTE = 8'hA5;
@@ -71,6 +72,7 @@ module brx_packet_parser (
   assign status_addr    = address;
   assign status_count   = data_shift[15][4:0];
   assign bist_self_test = address[0];
+  assign applying       = state == APPLY;
 
   // FRAME STATE
   always_ff @(posedge clk or negedge rst_n) begin

@@ -8,10 +8,17 @@ module brx_refiner (
   input  logic         det_beam,
   input  logic         det_bank,
   input  logic [1:0]   det_bin,
-  input  logic [19:0]  det_time,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [19:0]  det_time,            // bits 19:17 go unused, since the candidate keeps 17 bits of time
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  det_peak,
   input  logic [15:0]  det_upper,
   input  logic [15:0]  det_lower,
+  input  logic         integ_boundary,
+  input  logic [2:0]   cfg_integ_len,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [27:0]  sample_number,       // bits 10:8 only
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [127:0] code_bank0,
   input  logic [127:0] code_bank1,
   output logic [1:0]   ring_rd_valid,
@@ -38,7 +45,7 @@ module brx_refiner (
   logic [3:0]       queue_beam;
   logic [3:0]       queue_bank;
   logic [3:0][1:0]  queue_bin;
-  logic [3:0][19:0] queue_time;
+  logic [3:0][16:0] queue_time;
   logic [3:0][15:0] queue_peak;
   logic [3:0][15:0] queue_upper;
   logic [3:0][15:0] queue_lower;
@@ -50,7 +57,7 @@ module brx_refiner (
     logic        entry_beam;
     logic        entry_bank;
     logic [1:0]  entry_bin;
-    logic [19:0] entry_time;
+    logic [16:0] entry_time;
     logic [15:0] entry_peak;
     logic [15:0] entry_upper;
     logic [15:0] entry_lower;
@@ -76,7 +83,7 @@ module brx_refiner (
         entry_beam  <= det_beam;
         entry_bank  <= det_bank;
         entry_bin   <= det_bin;
-        entry_time  <= det_time;
+        entry_time  <= det_time[16:0];
         entry_peak  <= det_peak;
         entry_upper <= det_upper;
         entry_lower <= det_lower;
@@ -126,7 +133,7 @@ module brx_refiner (
   logic        beam;
   logic        bank;
   logic [1:0]  bin;
-  logic [19:0] peak_time;
+  logic [16:0] peak_time;
   logic [15:0] peak_sum;
 
   assign beam      = queue_beam[head];
@@ -155,6 +162,8 @@ module brx_refiner (
   logic        negative;
   logic [3:0]  quotient;
   logic [3:0]  bin_fraction;
+  logic        upper_side;     // the bin pass found P+ not below P-
+  logic        minus_side;     // a bin-2 peak lies on the -63.75 kHz side
 
   assign start = (state == IDLE) && entry_valid[head];
 
@@ -209,6 +218,7 @@ module brx_refiner (
   logic [2:0]  turn_a;          // chip j0 - 1
   logic [2:0]  turn_b;          // chip j0
   logic [2:0]  turn_c;          // chip j0 + 1
+  logic        sample_half;     // the word lies in the second half of its segment
   logic        sample_clk;
 
   assign arrive       = |ring_rd_data_valid;
@@ -249,20 +259,22 @@ module brx_refiner (
 
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_a <= '0;
-      sample_b <= '0;
-      turn_a   <= '0;
-      turn_b   <= '0;
-      turn_c   <= '0;
+      sample_a    <= '0;
+      sample_b    <= '0;
+      sample_half <= 1'b0;
+      turn_a      <= '0;
+      turn_b      <= '0;
+      turn_c      <= '0;
     end else begin
-      sample_a <= lane_a;
-      sample_b <= lane_b;
-      turn_a   <= peak_time[1] ? turn(last_segment, last_chips[0], last_valid)
-                               : turn(last_segment, last_chips[1], last_valid);
-      turn_b   <= peak_time[1] ? turn(last_segment, last_chips[1], last_valid)
-                               : turn(pair_segment, pair_chips[0], pair_valid);
-      turn_c   <= peak_time[1] ? turn(pair_segment, pair_chips[0], pair_valid)
-                               : turn(pair_segment, pair_chips[1], pair_valid);
+      sample_a    <= lane_a;
+      sample_b    <= lane_b;
+      sample_half <= word_count[3];
+      turn_a      <= peak_time[1] ? turn(last_segment, last_chips[0], last_valid)
+                                  : turn(last_segment, last_chips[1], last_valid);
+      turn_b      <= peak_time[1] ? turn(last_segment, last_chips[1], last_valid)
+                                  : turn(pair_segment, pair_chips[0], pair_valid);
+      turn_c      <= peak_time[1] ? turn(pair_segment, pair_chips[0], pair_valid)
+                                  : turn(pair_segment, pair_chips[1], pair_valid);
     end
   end
 
@@ -293,6 +305,7 @@ module brx_refiner (
   logic [8:0] early_im_sum;
   logic [8:0] late_re_sum;
   logic [8:0] late_im_sum;
+  logic       sum_half;
   logic       sum_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -322,7 +335,9 @@ module brx_refiner (
       early_im_sum <= '0;
       late_re_sum  <= '0;
       late_im_sum  <= '0;
+      sum_half     <= 1'b0;
     end else begin
+      sum_half     <= sample_half;
       early_re_sum <= pair_sum(part(sample_a, turn_b, 1'b0), part(sample_b, turn_c, 1'b0));
       early_im_sum <= pair_sum(part(sample_a, turn_b, 1'b1), part(sample_b, turn_c, 1'b1));
       late_re_sum  <= pair_sum(part(sample_a, turn_a, 1'b0), part(sample_b, turn_b, 1'b0));
@@ -408,6 +423,71 @@ module brx_refiner (
   assign early_im = {correlation_high[1], correlation_low[1]};
   assign late_re  = {correlation_high[2], correlation_low[2]};
   assign late_im  = {correlation_high[3], correlation_low[3]};
+
+  // HALF-SEGMENT SUMS
+
+  // E + L of each word goes into the sum of its half of the segment, words 16m to 16m + 7 or 16m + 8 to
+  // 16m + 15. A word sum is its upper eight bits plus the carry held in bit 0.
+  logic [1:0][13:0] half_re;
+  logic [1:0][13:0] half_im;
+  logic [13:0]      pair_re;
+  logic [13:0]      pair_im;
+  logic             half_clk;
+
+  assign pair_re = 14'($signed(early_re_sum[8:1])) + 14'($signed(late_re_sum[8:1])) + 14'(early_re_sum[0]) +
+                   14'(late_re_sum[0]);
+  assign pair_im = 14'($signed(early_im_sum[8:1])) + 14'($signed(late_im_sum[8:1])) + 14'(early_im_sum[0]) +
+                   14'(late_im_sum[0]);
+
+  brx_clock_gate u_half_gate (
+    .clk     (clk),
+    .enable  (start || summed),
+    .scan_en (scan_en),
+    .gclk    (half_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_re <= '0;
+      half_im <= '0;
+    end else if (start) begin
+      half_re <= '0;
+      half_im <= '0;
+    end else begin
+      half_re[sum_half] <= half_re[sum_half] + pair_re;
+      half_im[sum_half] <= half_im[sum_half] + pair_im;
+    end
+  end
+
+  // BIN-2 SIDE
+
+  // Sector k of a sum covers 45k to 45(k + 1) degrees. A burst on the + side of bin 2 turns the second half
+  // 67 to 90 degrees ahead of the first, so the sector difference is 1 to 3, and 5 to 7 on the - side. A
+  // difference of 0 or 4 leaves the side to the neighbouring bins.
+  function automatic logic [2:0] sector(input logic [13:0] real_part, input logic [13:0] imaginary_part);
+    logic [12:0] real_size;
+    logic [12:0] imaginary_size;
+    logic        quadrant_odd;
+    real_size      = real_part[12:0] ^ {13{real_part[13]}};
+    imaginary_size = imaginary_part[12:0] ^ {13{imaginary_part[13]}};
+    quadrant_odd   = real_part[13] ^ imaginary_part[13];
+    return {imaginary_part[13], quadrant_odd, (imaginary_size >= real_size) ^ quadrant_odd};
+  endfunction
+
+  logic [2:0] turn_sectors;
+
+  assign turn_sectors = sector(half_re[1], half_im[1]) - sector(half_re[0], half_im[0]);
+
+  // CANDIDATE FIELDS OF BIN 2
+
+  // A fraction that points away from the side is taken as 0. Positive points towards bin 3, the - side.
+  logic       fraction_opposed;
+  logic [3:0] bin_fraction_out;
+  logic       side_out;
+
+  assign fraction_opposed = minus_side ? bin_fraction[3] : (!bin_fraction[3] && (bin_fraction != 4'd0));
+  assign bin_fraction_out = ((bin == 2'd2) && fraction_opposed) ? 4'd0 : bin_fraction;
+  assign side_out         = (bin == 2'd2) && minus_side;
 
   // MAGNITUDE OPERANDS
 
@@ -542,6 +622,8 @@ module brx_refiner (
       negative     <= 1'b0;
       quotient     <= '0;
       bin_fraction <= '0;
+      upper_side   <= 1'b0;
+      minus_side   <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -573,7 +655,10 @@ module brx_refiner (
           end
         end
         FRACTION: begin
-          bin_fraction <= fraction;
+          if (!code_pass) begin
+            bin_fraction <= fraction;
+            upper_side   <= !negative;
+          end
           if (code_pass) begin
             state <= IDLE;
           end else begin
@@ -587,6 +672,9 @@ module brx_refiner (
         end
         MAGNITUDE: begin
           count <= count + 2'd1;
+          if (count == 2'd0) begin
+            minus_side <= (turn_sectors[1:0] != 2'd0) ? turn_sectors[2] : upper_side;
+          end
           if (count == 2'd3) begin
             code_pass <= 1'b1;
             state     <= DIFFERENCE;
@@ -613,9 +701,37 @@ module brx_refiner (
     return {exponent, 4'(value >> exponent)};
   endfunction
 
+  // INTEGRATION LENGTH OF THE DETECTION
+  // A detection leaves the refiner less than a period after the end of its integration, so at most one boundary
+  // has passed since. It belongs to the integration before the latest boundary when its peak lies in the period
+  // just before that boundary. The applied INTEG_LEN is read in the cycle after the boundary pulse.
+  logic       boundary_load;
+  logic [2:0] boundary_period;          // sample number bits 10:8 at the latest boundary
+  logic [1:0] integration_now;          // INTEG_LEN - 1 from the latest boundary
+  logic [1:0] integration_before;       // INTEG_LEN - 1 from the boundary before it
+  logic [1:0] integration;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_load      <= 1'b0;
+      boundary_period    <= 3'd0;
+      integration_now    <= 2'd1;
+      integration_before <= 2'd1;
+    end else begin
+      boundary_load <= integ_boundary;
+      if (boundary_load) begin
+        boundary_period    <= sample_number[10:8];
+        integration_now    <= 2'(cfg_integ_len - 3'd1);
+        integration_before <= integration_now;
+      end
+    end
+  end
+
+  assign integration = (peak_time[10:8] == boundary_period - 3'd1) ? integration_before : integration_now;
+
   assign pop        = (state == FRACTION) && code_pass;
   assign push_valid = pop;
-  assign push_data  = {beam, bank, peak_time[7:0], fraction, bin, bin_fraction, to_float(peak_sum),
-                       peak_time};
+  assign push_data  = {beam, bank, peak_time[7:0], fraction, bin, bin_fraction_out, to_float(peak_sum), side_out,
+                       integration, peak_time};
 
 endmodule

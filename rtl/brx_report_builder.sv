@@ -3,7 +3,8 @@ module brx_report_builder (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        link_up,          // host link out of reset, synchronized to clk
+  input  logic        link_up,          // host link out of reset, changes on clk edges only
+  input  logic        notice_rst_n,     // host reset alone, asserted asynchronously
   input  logic        report_hold,
   output logic        report_quiet,
 
@@ -52,6 +53,9 @@ module brx_report_builder (
   // PENDING REPORTS
   logic notice_core;
   logic notice_host;
+  logic host_cause;                    // a host reset has not yet been reported
+  logic host_cause_seen;
+  logic host_cause_sent;
   logic bist_pending;
 
   // REPORT IN PROGRESS
@@ -106,8 +110,7 @@ module brx_report_builder (
 
   assign start = !busy && !write_pending && !report_hold && pick_any && (!link_up || wr_free >= 9'd11);
 
-  assign status_ack      = start && pick == STATUS;
-  assign sample_snapshot = status_ack;
+  assign sample_snapshot = start && pick == STATUS;
   assign res_ready       = start && pick == BURST;
 
   // BYTE SEQUENCE
@@ -120,6 +123,7 @@ module brx_report_builder (
   logic       emit;
   logic       done;
   logic       lost_now;
+  logic       notice_written;
   logic [7:0] payload_byte;
   logic [7:0] out_byte;
 
@@ -132,7 +136,12 @@ module brx_report_builder (
   assign emit            = busy && !wait_record && !wait_data;
   assign done            = emit && index[1:0] == 2'd3 && index >= check_index;
   assign lost_now        = lost || !link_up;
+  assign notice_written  = done && kind == NOTICE && !lost_now;
   assign res_byte_ready  = busy && data_position;
+
+  // The READ is taken once its last register byte is formed, so that no byte behind it can change
+  // a register that its report has still to read
+  assign status_ack = emit && kind == STATUS && index == length + 6'd2 && !lost_now;
 
   always_comb begin
     payload_byte = 8'h00;
@@ -217,7 +226,7 @@ module brx_report_builder (
 
       // Register data arrives a cycle after its address. STATUS sends its ADDR byte first, so the
       // BIST report, which has none, starts its address a byte earlier.
-      if (status_ack) begin
+      if (sample_snapshot) begin
         reg_read_addr <= status_addr;
       end else if (start && pick == BIST) begin
         reg_read_addr <= 8'h21;
@@ -290,7 +299,7 @@ module brx_report_builder (
       notice_core  <= 1'b1;
       bist_pending <= 1'b0;
     end else begin
-      if (done && kind == NOTICE && !lost_now) begin
+      if (notice_written) begin
         notice_core <= 1'b0;
       end
       if (bist_done) begin
@@ -301,14 +310,49 @@ module brx_report_builder (
     end
   end
 
-  // The host reset sets its cause bit whatever the core reset does, so overlapping resets give one NOTICE with both
-  always_ff @(posedge clk or negedge link_up) begin
-    if (!link_up) begin
-      notice_host <= 1'b1;
-    end else if (done && kind == NOTICE && !lost_now) begin
-      notice_host <= 1'b0;
+  // HOST RESET CAUSE
+  // The host reset sets its cause bit whatever the core reset does, so overlapping resets give one NOTICE
+  // with both. The bit changes between clock edges, so the choice of report reads it through a
+  // synchronizer, and a written cause is masked until the synchronizer has seen it clear.
+  // The clear comes from a register, so that a core reset can only drop a clear that was due. The NOTICE
+  // it belonged to is then lost with the report FIFO, and the cause is rightly written again.
+  logic host_cause_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_cause_clear <= 1'b0;
+    end else begin
+      host_cause_clear <= notice_written && notice_host;
     end
   end
+
+  always_ff @(posedge clk or negedge notice_rst_n) begin
+    if (!notice_rst_n) begin
+      host_cause <= 1'b1;
+    end else if (host_cause_clear) begin
+      host_cause <= 1'b0;
+    end
+  end
+
+  brx_sync u_host_cause_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (host_cause),
+    .q     (host_cause_seen)
+  );
+
+  // A new host reset holds link_up low for far longer than the synchronizer, which clears the mask
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_cause_sent <= 1'b0;
+    end else if (notice_written && notice_host) begin
+      host_cause_sent <= 1'b1;
+    end else if (!host_cause_seen || !link_up) begin
+      host_cause_sent <= 1'b0;
+    end
+  end
+
+  assign notice_host = host_cause_seen && !host_cause_sent;
 
   // RECORD STORE
   logic record_clk;

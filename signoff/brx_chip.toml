@@ -105,9 +105,16 @@ sources.VSS = [
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "host_rst_n"]
-to = ["u_core.u_core_reset_sync.*", "u_core.u_dp_reset_sync.*", "u_core.u_host_reset_sync.*", "u_core.u_link_reset_sync.*", "u_core.u_switch_reset_sync.*", "u_core.u_link_up_sync.*"]
+to = ["u_core.u_core_reset_sync.*", "u_core.u_dp_reset_sync.*", "u_core.u_host_reset_sync.*", "u_core.u_switch_reset_sync.*", "u_core.u_notice_reset_sync.*"]
 modes = ["func", "bist"]
 reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers in each core_clk and host_clk domain that they reach; in scan test the synchronizers pass the pin through and the pins are timed against core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_rst_n"]
+to = ["u_core.u_link_up_sync.*"]
+modes = ["func", "bist"]
+reason = "the host reset taken as data by a two-stage synchronizer that the core reset clears; its output resets the core side of the host link and tells the report builder that the link is up, so both change on a core_clk edge only; the shortest host reset, 200 ns, is 27 core_clk periods"
 
 [[crossing]]
 scheme = "other"
@@ -118,7 +125,7 @@ reason = "the board releases core_rst_n 5 to 60 ns after an smp_clk edge, so tha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_sample_fifo.write_gray", "u_core.u_sample_fifo.u_write_sync.d", "u_core.u_sample_fifo.read_gray", "u_core.u_sample_fifo.read_binary", "u_core.u_host_rx.write_gray", "u_core.u_host_rx.write_bin", "u_core.u_host_rx.read_gray", "u_core.u_host_rx.read_bin", "u_core.u_report_fifo.write_gray", "u_core.u_report_fifo.read_gray"]
+from = ["u_core.u_sample_fifo.write_gray", "u_core.u_sample_fifo.u_write_sync.d", "u_core.u_sample_fifo.read_gray", "u_core.u_sample_fifo.read_binary", "u_core.u_host_rx.write_gray", "u_core.u_host_rx.read_gray", "u_core.u_host_rx.read_bin", "u_core.u_report_fifo.write_gray", "u_core.u_report_fifo.read_gray"]
 reason = "Gray-coded FIFO pointers into two-stage synchronizers (sample FIFO smp_clk to core_clk, inbound byte FIFO host_clk to core_clk, report FIFO core_clk to host_clk, and each read pointer back); synthesis shares a pointer's top bit between its binary and Gray forms"
 
 [[crossing]]

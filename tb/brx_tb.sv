@@ -84,6 +84,8 @@ module brx_tb;
   int       power_up_edges = 0;        // host edges seen in the first reset
   bit       before_reset = 1'b1;       // power-up time before the resets first fall: nothing is judged
   bit       accept_orphans = 1'b0;
+  bit       strays_allowed = 1'b0;      // reports with a failed CRC that match no burst are counted, not failed
+  int       stray_reports = 0;
   longint   host_release_cycle = -1;
   longint   core_release_cycle = -1;
   logic [7:0] hi_queue [$];
@@ -97,6 +99,7 @@ module brx_tb;
   longint     host_cycle = 0;
   int         packet_end_sample = -1;
   longint     packet_end_cycle = -1;
+  real        packet_end_time = 0.0;
   bit         previous_ho_valid = 1'b0;
   logic [7:0] previous_ho_data = '0;
   bit         previous_ho_moved = 1'b0;
@@ -120,16 +123,29 @@ module brx_tb;
   int          noise_crc_failed = 0;
   int          report_words = 0;          // words of every report received, as u_rfifo holds them
 
+  // SCENES
+  // A run plays one or more scenes, named in +test joined by '+', with both resets between them
+  string  scene_names [$];
+  string  scene_name = "";
+  int     scene_errors [string];
+  longint scene_start_cycle = 0;
+
   function automatic void fail(input string message);
     error_count++;
-    $display("ERROR at %0.1f ns (sample %0d): %s", $realtime, sample_now, message);
+    if (!scene_errors.exists(scene_name)) scene_errors[scene_name] = 0;
+    scene_errors[scene_name]++;
+    $display("ERROR at %0.1f ns (sample %0d) in %s: %s", $realtime, sample_now, scene_name, message);
+  endfunction
+
+  function automatic longint scene_cycles();
+    return core_cycle - scene_start_cycle;
   endfunction
 
   task automatic finish_bench();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d errors in %s", error_count, test_name);
+      foreach (scene_errors[name]) $display("%0d errors in scene %s", scene_errors[name], name);
       $display("BENCH FAIL");
     end
     $finish;
@@ -180,7 +196,19 @@ module brx_tb;
 
   task automatic load_case(input string name);
     string folder;
+    string files [3] = '{"info.hex", "samples.hex", "bursts.hex"};
+    int    handle;
     folder = {"tests/cases/", name, "/"};
+
+    // Two-state simulation reads a missing file as zeros, so each file is opened first
+    foreach (files[index]) begin
+      handle = $fopen({folder, files[index]}, "r");
+      if (handle == 0) begin
+        fail({"case file missing: ", folder, files[index]});
+        finish_bench();
+      end
+      $fclose(handle);
+    end
     for (int index = 0; index < 32; index++) info[index] = 'x;
     $readmemh({folder, "info.hex"}, info);
     $readmemh({folder, "samples.hex"}, samples);
@@ -206,7 +234,8 @@ module brx_tb;
   endfunction
 
   // Flags: bit 0 reported, 1 must decode, 2 beam, 3 bank, 4 decodes in the model's ideal receiver,
-  // 5 bytes 32 on hold the exact decode of saturated soft symbols, 6 the CRC verdict of that decode
+  // 5 bytes 32 on hold the exact decode of saturated soft symbols, 6 the CRC verdict of that decode,
+  // 7 may be reported or lost, as the test decides
   function automatic bit record_flag(input int burst, input int position);
     logic [7:0] flags;
     flags = record_byte(burst, 0);
@@ -398,6 +427,7 @@ module brx_tb;
         if (hi_last[0]) begin
           packet_end_sample = sample_now;
           packet_end_cycle = host_cycle;
+          packet_end_time = $realtime;
           if (bist_packet_pending) begin
             bist_packet_pending = 1'b0;
             bist_running = 1'b1;
@@ -744,6 +774,11 @@ module brx_tb;
         found = index;
       end
     end
+    if (found < 0 && strays_allowed && !flags[0]) begin
+      $display("  matches no burst, CRC failed: counted as a report without a burst");
+      stray_reports++;
+      return;
+    end
     if (found < 0) begin
       fail($sformatf("%s matches no burst that was sent", text));
       return;
@@ -758,12 +793,15 @@ module brx_tb;
     burst_matched[found] = 1'b1;
     if (found == 0) burst_start_cycle = report_start_cycle;
     burst_payloads[found] = payload;
-    if (!record_flag(found, 0)) fail($sformatf("%s: burst %0d must not be reported here", text, found));
+    if (!record_flag(found, 0) && !record_flag(found, 7)) fail($sformatf("%s: burst %0d must not be reported here", text, found));
     if (flags[2] != record_flag(found, 3)) fail($sformatf("%s: code bank %0d, expected %0d", text, flags[2], record_flag(found, 3)));
     if (bits != record_byte(found, 1) - 8'd16) fail($sformatf("%s: BITS %0d, expected %0d", text, bits, record_byte(found, 1) - 16));
     error = $signed(16'(doppler - {record_byte(found, 8), record_byte(found, 9)}));
     if (error > int'(record_byte(found, 11)) || -error > int'(record_byte(found, 11))) fail($sformatf("%s: DOPPLER off by %0d", text, error));
     if (info[24][7:4] == 4'hF && record_byte(found, 16)[0]) held_loop_fields(text, found, arrival, doppler, peak);
+    if (record_byte(found, 16)[1] && peak != record_byte(found, 17)) begin
+      fail($sformatf("%s: PEAK %02h, the detection that last restarts the channel gives %02h", text, peak, record_byte(found, 17)));
+    end
     if (record_flag(found, 1) && !flags[0]) fail($sformatf("%s: burst %0d must decode but CRC failed", text, found));
     if (flags[0]) begin
       for (int index = 0; index < bits / 8 && 10 + index < payload.size(); index++) begin
@@ -824,8 +862,9 @@ module brx_tb;
     return count;
   endfunction
 
+  // The limit counts core cycles from the scene's power-up
   task automatic wait_reports(input longint cycle_limit);
-    while (bursts_to_report() > 0 && core_cycle < cycle_limit) @(posedge host_clk);
+    while (bursts_to_report() > 0 && scene_cycles() < cycle_limit) @(posedge host_clk);
     for (int index = 0; index < burst_count; index++) begin
       if (record_flag(index, 0) && !burst_matched[index]) begin
         fail($sformatf("burst %0d (beam %0d, arrival %08h) was not reported by core cycle %0d", index,
@@ -835,6 +874,42 @@ module brx_tb;
   endtask
 
   // START-UP
+  // A later scene starts from both resets, so the bench forgets what the last scene left in flight
+  task automatic clear_scene_state();
+    feeding = 1'b0;
+    sample_now = -1;
+    case_loaded = 1'b0;
+    noise_input = 1'b1;
+    noise_scene = 1'b0;
+    strays_allowed = 1'b0;
+    accept_orphans = 1'b0;
+    for (int index = 0; index < MAX_BURSTS; index++) burst_matched[index] = 1'b0;
+    burst_payloads.delete();
+    burst_count = 0;
+    burst_reports = 0;
+    stray_reports = 0;
+    noise_crc_failed = 0;
+    reports_done = 0;
+    report_words = 0;
+    pending_reads.delete();
+    orphan_reads.delete();
+    answers.delete();
+    bist_results.delete();
+    bist_packet_pending = 1'b0;
+    bist_running = 1'b0;
+    hi_stall_percent = 0;
+    ho_stall_percent = 0;
+    ho_hold = 1'b0;
+    ho_pulses = 0;
+    watch_sample = -1;
+    watch_cycle = -1;
+    sample_cycle_first = -1;
+    sample_cycle_last = -1;
+    burst_start_cycle = -1;
+    packet_end_sample = -1;
+    packet_end_cycle = -1;
+  endtask
+
   // Both resets fall just after time zero, so that every asynchronous reset sees its edge
   // An event-driven simulator resets an asynchronous-reset flip-flop only at the falling edge of its
   // reset or at a clock edge in reset, whereas the silicon's reset acts on its level. From a random
@@ -846,11 +921,13 @@ module brx_tb;
 
   task automatic power_up();
     logic [7:0] value;
-    #(POWER_UP_HIGH_NS);
+    if (before_reset) #(POWER_UP_HIGH_NS);
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
     before_reset = 1'b0;
+    clear_scene_state();
     notice_bits = 2'b11;
+    link_reset();
     #(CORE_RESET_NS + 100.0);
     host_rst_n = 1'b1;
     host_release_cycle = host_cycle;
@@ -866,17 +943,18 @@ module brx_tb;
   endtask
 
   // Settings that every burst case uses: its code in the next bank, committed at sample 512, and the
-  // first floor judged at 0xFF because it is taken while the delay line fills
+  // first floor judged at 0xFF because it is taken while the delay line fills, unless info word 25 bit 0
+  // asks for the scene's THRESHOLD from the start
   task automatic scene_setup(input string name);
     load_case(name);
     write_code(info_code(16));
     write_reg(8'h10, 8'h01);
-    write_regs(8'h11, {8'hFF, 8'(info[2]), 8'(info[3]), 8'(info[4]), 8'(info[6])});
+    write_regs(8'h11, {info[25][0] ? 8'(info[5]) : 8'hFF, 8'(info[2]), 8'(info[3]), 8'(info[4]), 8'(info[6])});
     write_reg(8'h16, 8'(info[7]));
     if (info[24] != 0) write_reg(8'h18, 8'(info[24]));
     if (sample_now >= 500) fail("start-up settings late for the boundary at 512");
     wait_sample(520);
-    write_reg(8'h11, 8'(info[5]));
+    if (!info[25][0]) write_reg(8'h11, 8'(info[5]));
     expect_reg(8'h10, 8'h04, "code committed at 512");
   endtask
 
@@ -935,8 +1013,8 @@ module brx_tb;
   endtask
 
   // TESTS
-  task automatic run_test();
-    case (test_name)
+  task automatic run_scene();
+    case (scene_name)
       "workload":      test_workload();
       "long_burst":    test_long_burst();
       "acquisition":   test_acquisition();
@@ -949,8 +1027,43 @@ module brx_tb;
       "reset_host":    test_reset_host();
       "reset_both":    test_reset_both();
       "noise":         test_noise();
-      default:         fail({"unknown test ", test_name});
+      "read_snapshot": test_read_snapshot();
+      "doppler_edge":  test_doppler_edge();
+      "lone_sidelobe": test_lone("lone_sidelobe");
+      "lone_neighbour": test_lone("lone_neighbour");
+      "lone_partial":  test_lone("lone_partial");
+      "late_replace":  test_lone("late_replace");
+      "pair_between":  test_lone("pair_between");
+      "replace_once":  test_lone("replace_once");
+      "reset_offer":   test_reset_offer();
+      "reset_write":   test_reset_write();
+      default: begin
+        fail({"unknown scene ", scene_name});
+        finish_bench();
+      end
     endcase
+  endtask
+
+  // Every scene counts its cycle limits from its own power-up, which comes 400 ns before the resets fall in
+  // the first scene and at the resets in later ones
+  task automatic run_test();
+    int start;
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == "+") begin
+        scene_names.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    foreach (scene_names[index]) begin
+      scene_name = scene_names[index];
+      watchdog_cycles = 200000;
+      scene_start_cycle = index == 0 ? 0 : core_cycle - longint'(POWER_UP_HIGH_NS / (2.0 * core_half_ns));
+      void'($urandom(seed));
+      $display("scene %s", scene_name);
+      run_scene();
+      $display("scene %s ends with %0d errors", scene_name, scene_errors.exists(scene_name) ? scene_errors[scene_name] : 0);
+    end
   endtask
 
   // Watchdog in core cycles for the whole run
@@ -958,8 +1071,8 @@ module brx_tb;
 
   initial begin : watchdog
     #10.0;
-    while (core_cycle < watchdog_cycles) @(posedge core_clk);
-    fail($sformatf("watchdog: %s still running at core cycle %0d", test_name, core_cycle));
+    while (scene_cycles() < watchdog_cycles) @(posedge core_clk);
+    fail($sformatf("watchdog: %s still running at core cycle %0d of the scene", scene_name, scene_cycles()));
     finish_bench();
   end
 
@@ -969,8 +1082,8 @@ module brx_tb;
   task automatic test_noise();
     logic [7:0] value;
     watchdog_cycles = 190000;
-    noise_scene = 1'b1;
     scene_power_up("noise");
+    noise_scene = 1'b1;
     hi_stall_percent = 10;
     ho_stall_percent = 10;
     wait_sample(info[8]);
@@ -1568,6 +1681,285 @@ module brx_tb;
       check_reset_values("after both resets");
       quiet_search();
     end
+  endtask
+
+  // A READ and a byte right behind it: the STATUS must hold PKT_ERRORS as it was before the byte. The byte
+  // follows the CHECK after gap idle host cycles, or at once with gap 0.
+  task automatic stray_behind_read(input logic [7:0] address, input int count, input int gap, input logic [7:0] errors);
+    logic [127:0] data;
+    int ticket;
+    int target;
+    longint check_cycle;
+    queue_read(address, count, 1'b0, '0, ticket);
+    target = hi_queued;
+    if (gap == 0) queue_bytes({8'h00});
+    while (hi_sent < target) @(posedge host_clk);
+    check_cycle = packet_end_cycle;
+    if (gap > 0) begin
+      repeat (gap) @(posedge host_clk);
+      queue_bytes({8'h00});
+    end
+    while (hi_sent < target + 1) @(posedge host_clk);
+    wait_answer(ticket, data);
+    $display("READ %02h COUNT %0d, byte 00 %0d host cycles after its CHECK: PKT_ERRORS %02h", address, count,
+             packet_end_cycle - check_cycle, data[8 * (8'h29 - address) +: 8]);
+    if (data[8 * (8'h29 - address) +: 8] != errors) begin
+      fail($sformatf("STATUS of READ %02h COUNT %0d carries PKT_ERRORS %02h, expected %02h from before the byte behind it",
+                     address, count, data[8 * (8'h29 - address) +: 8], errors));
+    end
+    if (address <= 8'h20 && data[8 * (8'h20 - address) +: 8] != 8'hB5) fail($sformatf("STATUS of READ %02h: ID reads %02h", address, data[8 * (8'h20 - address) +: 8]));
+  endtask
+
+  // A WRITE right behind a READ of the same registers: the STATUS carries their old values (old_data holds
+  // the old value of register target_address + k in byte k)
+  task automatic write_behind_read(input logic [7:0] address, input int count, input logic [7:0] target_address,
+                                   input logic [7:0] values [$], input logic [127:0] old_data);
+    logic [7:0]   bytes [$];
+    logic [7:0]   payload [$];
+    logic [127:0] data;
+    int ticket;
+    int position;
+    queue_read(address, count, 1'b0, '0, ticket);
+    payload = {target_address};
+    foreach (values[index]) payload.push_back(values[index]);
+    frame(TYPE_WRITE, payload, bytes);
+    queue_bytes(bytes);
+    wait_answer(ticket, data);
+    foreach (values[index]) begin
+      position = 8'(target_address + index - address);
+      if (position < count && data[8 * position +: 8] != old_data[8 * index +: 8]) begin
+        fail($sformatf("STATUS of READ %02h COUNT %0d: register %02h reads %02h, expected %02h from before the WRITE behind it",
+                       address, count, 8'(target_address + index), data[8 * position +: 8], old_data[8 * index +: 8]));
+      end
+    end
+    read_regs(target_address, values.size(), data);
+    foreach (values[index]) begin
+      if (data[8 * index +: 8] != values[index]) fail($sformatf("register %02h reads %02h after the WRITE behind a READ, written %02h",
+                                                               8'(target_address + index), data[8 * index +: 8], values[index]));
+    end
+  endtask
+
+  // STATUS reports hold the registers as they were when each report started
+  task automatic test_read_snapshot();
+    logic [7:0] errors;
+    int ticket;
+    watchdog_cycles = 30000;
+    power_up();
+    quiet_search();
+    errors = 8'd0;
+    expect_reg(8'h29, errors, "PKT_ERRORS before the stray bytes");
+
+    // Stray bytes behind a READ of PKT_ERRORS alone, and behind one that reads it last
+    stray_behind_read(8'h29, 1, 0, errors);
+    errors++;
+    for (int gap = 0; gap <= 5; gap++) begin
+      stray_behind_read(8'h1A, 16, gap, errors);
+      errors++;
+    end
+
+    // The READ waits behind two reports in progress, so the stray byte reaches the parser at once
+    repeat (2) queue_read(8'h00, 16, 1'b1, DEFAULT_CODE, ticket);
+    stray_behind_read(8'h29, 1, 0, errors);
+    errors++;
+    repeat (2) queue_read(8'h00, 16, 1'b1, DEFAULT_CODE, ticket);
+    stray_behind_read(8'h1A, 16, 0, errors);
+    errors++;
+    expect_reg(8'h29, errors, "PKT_ERRORS after the stray bytes");
+
+    // WRITEs right behind READs of the same registers, alone and behind a report in progress
+    write_reg(8'h18, 8'h55);
+    write_behind_read(8'h18, 1, 8'h18, {8'h66}, 128'h55);
+    write_behind_read(8'h09, 16, 8'h18, {8'h77}, 128'h66);
+    queue_read(8'h00, 16, 1'b1, DEFAULT_CODE, ticket);
+    write_behind_read(8'h00, 16, 8'h00, {8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B,
+                                         8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h10}, DEFAULT_CODE);
+    expect_reg(8'h2A, 8'h00, "CFG_REFUSED after the WRITEs");
+    expect_reg(8'h29, errors, "PKT_ERRORS at the end");
+  endtask
+
+  // Lone bursts on both sides of bin 2, each reported with its data, a correct CRC and its own DOPPLER
+  task automatic test_doppler_edge();
+    watchdog_cycles = 222000;
+    scene_power_up("doppler_edge");
+    hi_stall_percent = 10;
+    ho_stall_percent = 10;
+    wait_reports(220000);
+    check_counters("doppler_edge", burst_reports, 0);
+  endtask
+
+  // A lone burst whose weaker detections of its own come before its peak, or whose channel restarts from a
+  // stronger one, or two bursts with a detection between them. Each burst that must be reported is reported with
+  // its data, none twice, and every detection must end in exactly one of CAND_FULL, CAND_EXPIRED, CAND_MERGED and
+  // BURSTS. Channels started on the burst's sidelobes may report with a failed CRC (reports without a burst).
+  task automatic test_lone(input string name);
+    logic [127:0] data;
+    logic [7:0]   value;
+    int outcomes;
+    int busy_since;
+    watchdog_cycles = 120000;
+    scene_power_up(name);
+    strays_allowed = 1'b1;
+    watchdog_cycles = 17 * (sample_count + 3500);
+    hi_stall_percent = 10;
+    ho_stall_percent = 10;
+    if (info[26] != 0) begin
+      wait_sample(info[26]);
+      write_reg(8'h16, 8'h00);
+      if (packet_end_sample >= (info[26] | 127)) fail("AGC released after the end of its block");
+    end
+    wait_reports(17 * info[8]);
+
+    // Channels started on the last detections run on after the scene's samples, on zero input, until their
+    // header checks release them
+    wait_sample(sample_count);
+    busy_since = sample_now;
+    do begin
+      wait_sample(sample_now + 300);
+      read_reg(8'h2C, value);
+      if (value != 0) busy_since = sample_now;
+    end while (sample_now - busy_since < 300 && sample_now < sample_count + 3000);
+    read_regs(8'h21, 12, data);
+    outcomes = data[39:32] + data[47:40] + data[55:48] + data[63:56];
+    $display("%s: CAND_FULL %0d CAND_EXPIRED %0d CAND_MERGED %0d BURSTS %0d, %0d reports without a burst", name,
+             data[39:32], data[47:40], data[55:48], data[63:56], stray_reports);
+    if (outcomes < info[9] || outcomes > info[10]) begin
+      fail($sformatf("%s: CAND_FULL + CAND_EXPIRED + CAND_MERGED + BURSTS is %0d, the search gives %0d to %0d detections",
+                     name, outcomes, info[9], info[10]));
+    end
+    if (data[31:24] != 0) fail($sformatf("%s: OVERRUNS %0d", name, data[31:24]));
+    if (data[63:56] != 8'(burst_reports)) fail($sformatf("%s: BURSTS %0d, reports seen %0d", name, data[63:56], burst_reports));
+    if (data[71:64] != 0) fail($sformatf("%s: PKT_ERRORS %0d", name, data[71:64]));
+    if (data[87:80] != 0) fail($sformatf("%s: REPORTS_LOST %0d", name, data[87:80]));
+    if (data[95:88] != 0) fail($sformatf("%s: CHANNELS_BUSY %0d after the burst", name, data[95:88]));
+  endtask
+
+  // A host reset while a decoded burst waits for room in the report FIFO. Afterwards the waiting burst is
+  // reported or counted in REPORTS_LOST, and the burst that follows on the other beam is reported.
+  task automatic test_reset_offer();
+    logic [7:0] value;
+    int ticket;
+    int first;
+    int last;
+    int quiet;
+    watchdog_cycles = 70000;
+    scene_power_up("reset_offer");
+
+    // The host stops reading and READs of 12 registers fill the report FIFO, five words each, until fewer
+    // than 11 words are free and the next READ waits in the parser
+    wait_sample(info[8]);
+    ho_hold = 1'b1;
+    first = hi_sent;
+    for (int index = 0; index < 60; index++) queue_read(8'h00, 12, 1'b0, '0, ticket);
+    last = hi_sent;
+    quiet = 0;
+    while (quiet < 200) begin
+      @(posedge host_clk);
+      if (hi_sent != last) quiet = 0;
+      else quiet++;
+      last = hi_sent;
+    end
+    $display("%0d READs taken with the host stalled", (hi_sent - first) / 6);
+    if ((hi_sent - first) / 6 < 51) fail("report FIFO not filled before the burst ends");
+    if (burst_matched[0]) fail("burst 0 reported with the host stalled");
+
+    wait_sample(info[9]);
+    #($urandom_range(7200) / 1000.0);
+    host_reset_pulse(HOST_RESET_NS);
+    orphan_reads.delete();
+    ho_hold = 1'b0;
+    wait_reports(68000);
+    read_reg(8'h2B, value);
+    $display("after the host reset: burst 0 %s, REPORTS_LOST %0d", burst_matched[0] ? "reported" : "not reported", value);
+    if (int'(burst_matched[0]) + value != 1) begin
+      fail($sformatf("burst 0 waited through a host reset: reported %0d, REPORTS_LOST %0d", burst_matched[0], value));
+    end
+    check_counters("reset_offer", burst_reports, value);
+  endtask
+
+  // A 16-byte WRITE to CODE with a host reset falling at many points from the edge before its CHECK to well
+  // after its APPLY, the fall moved by 0.37 core cycles a point. Each WRITE carries fresh data that differs
+  // from the held value in every byte, so that a partial write shows in the READ that follows the reset.
+  localparam int RESET_WRITE_POINTS = 109;
+  localparam int RESET_WRITE_LATE_CYCLES = 36;
+
+  task automatic test_reset_write();
+    logic [7:0]   bytes [$];
+    logic [7:0]   payload [$];
+    logic [127:0] held;
+    logic [127:0] written;
+    logic [127:0] data;
+    real    core_period;
+    real    offset;
+    real    fall_time;
+    real    after_check;
+    bit     check_moved;
+    int     target;
+    int     applied;
+    int     kept;
+    int     cut_short;
+    int     first_applied;
+    int     last_kept;
+    string  outcome;
+    watchdog_cycles = 40000;
+    power_up();
+    quiet_search();
+    core_period = 2.0 * core_half_ns;
+    held = DEFAULT_CODE;
+    applied = 0;
+    kept = 0;
+    cut_short = 0;
+    first_applied = -1;
+    last_kept = -1;
+
+    for (int point = 0; point < RESET_WRITE_POINTS; point++) begin
+      for (int index = 0; index < 16; index++) written[8 * index +: 8] = held[8 * index +: 8] ^ 8'($urandom_range(255, 1));
+      payload = {8'h00};
+      for (int index = 0; index < 16; index++) payload.push_back(written[8 * index +: 8]);
+      frame(TYPE_WRITE, payload, bytes);
+      queue_bytes(bytes);
+      target = hi_queued;
+
+      // The CHECK is due at the host edge after the one that takes the byte before it
+      while (hi_sent < target - 1) @(posedge host_clk);
+      offset = (0.37 * point - 2.0) * core_period;
+      #(20.0 + offset);
+      fall_time = $realtime;
+      check_moved = hi_sent >= target;
+      host_reset_pulse(HOST_RESET_NS);
+      after_check = check_moved ? (fall_time - packet_end_time) / core_period : offset / core_period;
+      read_regs(8'h00, 16, data);
+
+      if (data == written) begin
+        outcome = "applied";
+        applied++;
+        if (first_applied < 0 || after_check < first_applied) first_applied = int'($floor(after_check));
+      end else if (data == held) begin
+        outcome = "not applied";
+        kept++;
+        if (!check_moved) cut_short++;
+        else if (after_check > last_kept) last_kept = int'($ceil(after_check));
+      end else begin
+        outcome = "partial";
+      end
+      $display("reset_write %0d: host reset %0.2f core cycles %s the CHECK, WRITE %s", point,
+               after_check < 0.0 ? -after_check : after_check, after_check < 0.0 ? "before" : "after", outcome);
+      if (outcome == "partial") begin
+        fail($sformatf("host reset %0.2f core cycles after a WRITE's CHECK left CODE %h, old %h, written %h", after_check,
+                       data, held, written));
+      end
+      if (!check_moved && data != held) fail("a WRITE cut short before its CHECK acted");
+      if (check_moved && after_check > RESET_WRITE_LATE_CYCLES && data != written) begin
+        fail($sformatf("a WRITE was undone by a host reset %0.2f core cycles after its CHECK", after_check));
+      end
+      held = data;
+    end
+
+    $display("reset_write: %0d WRITEs applied whole, %0d not applied (%0d cut short before the CHECK)", applied, kept,
+             cut_short);
+    $display("reset_write: applied from %0d core cycles after the CHECK, not applied up to %0d", first_applied, last_kept);
+    if (applied == 0 || kept == 0) fail("the host resets did not straddle the point at which a WRITE takes effect");
+    if (cut_short == 0) fail("no host reset fell before a WRITE's CHECK");
+    expect_reg(8'h2A, 8'h00, "CFG_REFUSED after the host resets during WRITEs");
   endtask
 
   initial begin

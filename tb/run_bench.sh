@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: tb/run_bench.sh [run ...]   (from the project root; a run is written test=NAME,seed=N)
+# Usage: tb/run_bench.sh [run ...]   (from the project root; a run is written test=SCENE+SCENE,seed=N)
 # BUILD, RTL, VERILATOR_EXTRA and RUN_EXTRA give another build or source folder and extra options, for example a
 # random initial state: VERILATOR_EXTRA="--x-initial unique" RUN_EXTRA="+verilator+rand+reset+2"
 set -e
@@ -24,8 +24,9 @@ verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style $VERIL
 if [ $# -gt 0 ]; then
   runs="$*"
 else
-  runs="test=workload test=long_burst test=acquisition test=config test=crowd test=mbist test=mbist_traffic
-test=host_link test=reset_core test=reset_host test=reset_both,seed=1 test=noise"
+  runs="test=workload test=long_burst test=acquisition+config+crowd test=mbist+mbist_traffic
+test=host_link+read_snapshot test=reset_core+reset_both,seed=1 test=reset_host+reset_offer+reset_write test=noise
+test=doppler_edge test=lone_sidelobe+lone_neighbour+lone_partial test=late_replace+pair_between+replace_once"
 fi
 
 status=0

@@ -15,7 +15,8 @@ The chip is signed off, with every one of the project's own checks passing, in r
 00b5f5f rebuilds it: one uninterrupted `make signoff` gives `SIGNOFF PASS` (29 checks passed, five not
 applicable), then every own check passes, the clock-path transition check among them. The flow of release 1.1 adds
 a third ECO round to release 1.0's, which left the own clock-path check open. The main line's head carries the
-flow of release 1.2, which is not signed off yet (Status below); release 1.1 is rebuilt from its own commit.
+flow of release 1.2 and RTL repairs of the receiver and the host link, neither signed off yet (Status below);
+release 1.1 is rebuilt from its own commit.
 
 ## Releases
 
@@ -67,16 +68,23 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
 ## Status
 
 - In progress, release 1.2 (power): the main line after 00b5f5f carries a new flow whose aim is a core power of at
-  most 57.5 mW in the sustained run (release 1.1: 71.9 mW, of sign-off's 104.85 mW less the reserved pads'
-  32.96 mW model; `runs/power_1_1.rst`). It plans the clock tree (sg13g2_buf_4 leaves, a sg13g2_buf_8 trunk, no
-  dummy loads), places with timing, shares ties, keeps each clock gate's flip-flops together in the scan chains,
-  adds spare cells, decap and diodes at long SRAM address and control nets, and repairs once more at global
-  routing, and gates the SRAM read-data registers (specification, sections "Clock tree and power" and "RTL
-  freeze"; trials in `runs/clock_tree.rst`). On the routed base of its first pass (commit 44df522, before the ECO
-  rounds; `runs/tenth_pass.rst`), sign-off's power reads 77.96 mW, of which the core's share is 45.00 mW, and the
-  flow's own extraction reads setup -0.081 ns and hold -0.040 ns with 1,146 hold cells (release 1.1's base: 2,831).
-  No full pass of it has finished, so nothing of it is signed off: the figures below are release 1.1's, and the
-  release table names the commits that rebuild the signed-off releases.
+  most 57.5 mW in the sustained run (release 1.1: 71.8 mW, sign-off's 104.85 mW less its pad group). It plans the
+  clock tree (sg13g2_buf_4 leaves, a sg13g2_buf_8 trunk, no dummy loads), places with timing, shares ties, keeps
+  each clock gate's flip-flops together in the scan chains, adds spare cells, decap and diodes at long SRAM address
+  and control nets, repairs once more at global routing, and gates the SRAM read-data registers (specification,
+  sections "Clock tree and power" and "RTL freeze"). Its first full run, the eleventh pass (``make signoff`` of
+  967d4bf, `runs/eleventh_pass.rst`), gave `SIGNOFF FAIL` with 26 checks passed and two failed: an SRAM address
+  pin at 0.634 ns against its 0.595 ns transition limit, and a scan chain leaving the host reset synchronizer's
+  first stage for a lockup latch. On that layout the core's power is 45.30 mW (`runs/power_1_2.rst`), setup
+  +0.182 ns and hold +0.101 ns. Both misses have fixes in the flow (7d928be, 520934f) that no full run has had
+  yet, and they stand in `signoff/pending`. The figures in the targets table are release 1.1's.
+- In progress, receiver and host link repairs (specification, section "RTL freeze", last entries; review table
+  R30 to R38): the side of a bin-2 detection, the choice of a burst's channel by its strongest detection
+  (replacement, displacement and requeue), the host reset taken into the core domain through a synchronizer, a
+  WRITE applied whole across a host reset, and a READ answered with the registers as they stood before the bytes
+  behind it. The bench has a scene for each that fails on the RTL before the change (`tests/cases/README.rst`),
+  and the reset-domain check (`make rdc`) names the old RTL's unsafe paths. These are in the RTL at the head and
+  in no layout yet: the next full run lays them out with the release 1.2 flow.
 - Signed off: the sign-off command passes every check on the ninth pass's layout, among them setup, hold and the
   clock-pin slew in every mode and corner, electrical, crossings, DRC with the global densities, LVS, routing,
   antennas, IR, gate-level simulation, equivalence, coverage and the mutant bars; every own check passes on it.
@@ -86,7 +94,7 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   integration notes (`doc/integration.rst`); the flow from RTL to GDS with three ECO rounds on sign-off's
   extraction as the last stages of `make signoff` (`runs/eco_stage.rst`); the own clock-path transition limit,
   closed by the third round's repeaters on clock nets that detour round a macro row.
-- Open: nothing in `signoff/pending`.
+- Open: the two rows of `signoff/pending`, both from the eleventh pass (above).
 - The setup margin is thin (71 ps at slow, on the channels' read-word paths). Placing the bank, loop filter and
   channels in one region is the structural step that would widen it.
 - Mutants that survive: an AGC compare bit that cannot change the result (total < 128 reads only bits 8 and 7); the
@@ -94,7 +102,12 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   cannot see it because the BIST never reads on consecutive cycles; the requantizer's beam-0 hold-path bit, which
   only channels at odd turns read and whose loops absorb it (it moves DOPPLER by one to four units, inside the
   bench's tolerance); and host_tx's `bytes_left == 1` compare, whose differing case (a report length of 61) no
-  report has.
+  report has. On the repaired RTL four more control mutants survive (sign-off's mutant check still meets its bars,
+  26 of 30 and 16 of 20): the report builder's wait for a channel record (`record_position`) and the refiner's
+  `upper_side` update moved out of its FRACTION state, which reading the RTL shows to be equivalent (the record is
+  valid three cycles before byte 5, and `upper_side` is read only after a state that sets it either way); and
+  channel 8's header flag in the bank's read word and channel 6's eviction from its header, which a scene that
+  restarts every channel did not catch (it was not kept), so they have no test yet.
 - Weaknesses found: a channel started on noise reports about one time in ten (82 reports over ten noise seeds, all
   with a failed CRC flag, as the specification now states), and no run covers late candidates alone; arrival and
   Doppler accuracy are not specified, so the bench's tolerances come from the case generator and the model's
@@ -112,7 +125,18 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   release 1.1's GDS, as on release 1.0's, which is over the 220 that may stand on that probe and which sign-off's
   deck passes; its fix, a diode at the SRAM pin, is in the release 1.2 flow (`runs/antenna_strict.rst`); release
   1.1 was placed without timing and carries no decap, which only the release 1.2 flow changes; no kit
-  document rates the supply pads' current; logic cells are 5.7% over the planned 32,000.
+  document rates the supply pads' current; logic cells are 5.7% over the planned 32,000. In the repaired RTL at
+  the head (no layout yet): a host reset before the host reads a core reset's NOTICE drops that NOTICE, so the
+  next one carries bit 1 alone (review R41, open; the interface note says how a host tells the core reset); no
+  bench run changes INTEG_LEN while every channel is held, so the rule that compares PEAK values only between
+  detections of one integration length is untested (R34); channels started on a strong burst's code sidelobes see
+  its reversal and are reported with a failed CRC, two or three per lone strong burst in the bench; while every
+  channel is held the bank requeues a candidate about every six slots, and a strong candidate behind many waiting
+  ones can expire; a channel on a wrong bin that takes the boundary after a stronger detection for its reversal
+  makes the bank merge that detection, which no run shows; the stale-byte race of a host reset (R39) is covered
+  only by a simulation of the byte FIFO and parser outside the bench; the interface's signal-to-noise figure for
+  a passing CRC (4.6 dB a sample, about one burst in 2,000 failing) and its accuracy off the peak (24 and 256)
+  were not measured here.
 
 ## Tools
 
@@ -124,8 +148,9 @@ off; the project's own scripts cover only what that command does not measure.
 ## Use
 
     bash .ci/run            # the test command: installs what it needs, then runs make ci
-    make ci                 # model tests, bench on RTL, flow through placement, floorplan check, early sign-off
-    make bench              # the twelve bench runs through signoff
+    make ci                 # model tests, reset-domain check, bench on RTL, flow through placement, floorplan check, early sign-off
+    make rdc                # reset-domain check of the RTL (make rdc-cases: its bad and good inputs)
+    make bench              # the eleven bench runs through signoff
     make place              # synthesis, floorplan, scan swap, grid and placement into build/flow
     make gds                # the whole flow to the GDS with seal ring and fill
     make signoff            # the flow, the sign-off command in every mode (recorded), then the own scripts
