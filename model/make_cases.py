@@ -111,7 +111,8 @@ class Scene:
         self.bin2_sides = False
         self.lone = None
         self.first_floor_guard = True
-        self.final_peaks = set()
+        self.final_peaks = {}
+        self.restarting = []
 
     def regular_schedule(self):
         # The defaults (two periods) hold until the start-up settings apply at sample 512
@@ -400,10 +401,11 @@ REVERSAL_FOUND = 64
 
 def allocation_story(scene, detections):
     """Channels under allocation rules 2 to 4, given every channel free: events (kind, sample, phase, bin, PEAK,
-    bursts of the channels matched), in the order the detections are decided.
+    bursts of the channels matched, channel, burst of the detection), in the order the detections are decided.
 
     A channel is in its header until REVERSAL_FOUND samples after its burst's reversal, or for ever if it
-    starts after the reversal, since it then never sees it. A restart is a "replace" event.
+    starts after the reversal, since it then never sees it. A restart is a "replace" event. No channel is
+    released here, so a start takes the lowest channel not yet used, as the bank's scan does.
     """
     channels = []
     events = []
@@ -416,17 +418,20 @@ def allocation_story(scene, detections):
         replaceable = [channel for channel in matched if sample < channel["header_end"]
                        and (channel["phase"], channel["bin"]) != (phase, bin_index) and peak >= channel["peak"] + 0x10]
         owners = [index for index, burst in enumerate(scene.bursts) if belongs(burst, sample, beam)]
+        owner = owners[0] if owners else None
         if matched and len(replaceable) < len(matched):
-            events.append(("merge", sample, phase, bin_index, peak, [channel["burst"] for channel in matched]))
+            events.append(("merge", sample, phase, bin_index, peak, [channel["burst"] for channel in matched], None,
+                           owner))
             continue
         if matched:
-            events.append(("replace", sample, phase, bin_index, peak, [channel["burst"] for channel in matched]))
             channel = replaceable[0]
+            events.append(("replace", sample, phase, bin_index, peak, [channel["burst"] for channel in matched],
+                           channel["number"], owner))
         else:
-            events.append(("start", sample, phase, bin_index, peak, []))
-            channel = {"beam": beam}
+            channel = {"beam": beam, "number": len(channels)}
             channels.append(channel)
-        channel.update(phase=phase, bin=bin_index, peak=peak, sample=sample, burst=owners[0] if owners else None)
+            events.append(("start", sample, phase, bin_index, peak, [], channel["number"], owner))
+        channel.update(phase=phase, bin=bin_index, peak=peak, sample=sample, burst=owner)
         channel["header_end"] = sample + 256 * scene.header_len
         if owners:
             reversal = scene.bursts[owners[0]].arrival + 256 * (scene.header_len - 1)
@@ -451,29 +456,62 @@ def story_order(scene, detections):
         reversal = burst.arrival + 256 * (scene.header_len - 1)
         if len(restarts) != 1 or restarts[0][5] != [0] or restarts[0][1] > reversal - 256:
             return None
-        scene.final_peaks.add(restarts[0][4])
+        scene.final_peaks.setdefault(0, set()).add(restarts[0][4])
         return "restart at %d with PEAK %02X" % (restarts[0][1], restarts[0][4])
     if scene.lone == "between":
         both = [event for event in restarts if 0 in event[5] and 1 in event[5]]
         return "detection at %d matches both channels" % both[0][1] if both else None
+    if scene.lone == "busy":
+        return busy_order(scene, events)
     return None
+
+
+# Channels that the first bursts of the busy scene hold, and samples from the latest start to the end of the
+# shortest of them
+HELD_CHANNELS = 6
+BUSY_MARGIN = 300
+
+
+def busy_order(scene, events):
+    """busy: every burst starts once, each burst after the first HELD_CHANNELS on the channel of its own number,
+    and each burst in scene.restarting restarts on that channel exactly once, at least a period before its
+    reversal. Every other burst still runs when the last burst starts."""
+    starts = [event for event in events if event[0] == "start"]
+    if sorted(event[7] for event in starts if event[7] is not None) != list(range(len(scene.bursts))):
+        return None
+    if any(event[7] is None or (event[7] >= HELD_CHANNELS and event[6] != event[7]) for event in starts):
+        return None
+    holding = [burst for index, burst in enumerate(scene.bursts) if index not in scene.restarting]
+    if max(event[1] for event in starts) + BUSY_MARGIN > min(burst.last_sample() for burst in holding):
+        return None
+    peaks = {}
+    for index in scene.restarting:
+        reversal = scene.bursts[index].arrival + 256 * (scene.header_len - 1)
+        restarts = [event for event in events if event[0] == "replace" and event[5] == [index]]
+        if len(restarts) != 1 or restarts[0][6] != index or restarts[0][1] > reversal - 256:
+            return None
+        peaks[index] = restarts[0][4]
+    for index, peak in peaks.items():
+        scene.final_peaks.setdefault(index, set()).add(peak)
+    return "channels %s restart with PEAK %s" % (
+        ", ".join(str(index) for index in peaks), ", ".join("%02X" % peak for peak in peaks.values()))
 
 
 def verify_lone(scene, beams):
     """The lone burst's detections must show the scene's order for a first floor 10% either side."""
     problems = []
     counts = []
-    scene.final_peaks = set()
+    scene.final_peaks = {}
     for scale in (0.9, 1.0, 1.1):
         detections = lone_detections(scene, beams, scale)
         counts.append(len(detections))
-        order = story_order if scene.lone in ("late", "replace", "between") else lone_order
+        order = story_order if scene.lone in ("late", "replace", "between", "busy") else lone_order
         if order(scene, detections) is None:
             problems.append("no %s order with the first floor scaled by %.1f" % (scene.lone, scale))
     if scene.first_floor_guard and len(set(counts)) > 1:
         problems.append("detection count %s rests on the first floor" % counts)
-    if len(scene.final_peaks) > 1:
-        problems.append("PEAK of the restart rests on the first floor")
+    if any(len(peaks) > 1 for peaks in scene.final_peaks.values()):
+        problems.append("PEAK of a restart rests on the first floor")
     scene.detection_range = min(counts), max(counts)
     return problems
 
@@ -582,7 +620,7 @@ def write_case(scene, beams, info):
             handle.write("%06x\n" % word)
     with open(os.path.join(folder, "bursts.hex"), "w") as handle:
         handle.write(HEADER_LINE)
-        for burst in scene.bursts:
+        for index, burst in enumerate(scene.bursts):
             record = [0] * RECORD_BYTES
             record[0] = (int(burst.reported) | (int(burst.must_decode) << 1) | (burst.beam << 2)
                          | (burst.bank << 3) | (int(bool(burst.decodes)) << 4))
@@ -605,9 +643,9 @@ def write_case(scene, beams, info):
                 peak, refined, start = exact
                 record[16:20] = [1, peak, refined >> 8, refined & 0xFF]
                 record[20:24] = [(start >> shift) & 0xFF for shift in (24, 16, 8, 0)]
-            if scene.final_peaks and burst is scene.bursts[0]:
+            if index in scene.final_peaks:
                 record[16] |= 2
-                record[17] = min(scene.final_peaks)
+                record[17] = min(scene.final_peaks[index])
             data = burst.exact[0] if burst.exact else burst.data
             record[32:32 + len(data)] = data
             handle.write("".join("%02x" % byte for byte in record) + "\n")
@@ -894,6 +932,52 @@ def lone(name, kind, sigma, amplitude, doppler_hz, payload_len, first_arrival, s
     return make
 
 
+HOLD_AMPLITUDE = 8.0
+RESTART_AMPLITUDE = 14.0
+
+
+def replace_busy(attempt):
+    # Six bursts from the first integration hold channels 0 to 5. A stronger burst on beam 0, first found
+    # after them on one period of the integration from 512, takes channel 6. A weak burst found after it
+    # takes channel 7, and a stronger burst on beam 1, first found on one period of the integration from
+    # 1,024, takes channel 8. The next integration of each stronger burst is twice as strong and restarts
+    # its channel. Their arrivals lie about half a sample off the grid and their Doppler about half a bin
+    # off a bin centre, because a restart needs its detection in another cell than the first.
+    seed = 3117 + attempt
+    generator = np.random.default_rng(seed)
+    scene = Scene("replace_busy", 0, 5.0, seed, header_len=6, payload_len=48, threshold=0x80)
+    scene.lone = "busy"
+    scene.agc_release = None
+    scene.restarting = [6, 8]
+
+    def offset():
+        return generator.integers(6, 11) / 16.0
+
+    def off_bin():
+        return generator.choice([-0.5, 0.5]) * model.BIN_SPACING_HZ + generator.uniform(-1000, 1000)
+
+    first_phase = int(generator.integers(150, 200))
+    follow_phase = int(generator.integers(first_phase + 12, 240))
+    last_phase = int(generator.integers(60, 220))
+    for beam in range(2):
+        choices = [phase for phase in range(16, first_phase - 8, 4) if beam == 0 or abs(phase - last_phase) > 8]
+        for phase in np.sort(generator.choice(choices, 3, replace=False)):
+            scene.bursts.append(Burst(beam, phase + generator.integers(0, 16) / 16.0, HOLD_AMPLITUDE,
+                                      generator.uniform(-40e3, 40e3), generator.uniform(0, 360), 48, 6, CODE_A, 1,
+                                      seed=seed + 10 * beam + int(phase)))
+    scene.bursts.append(Burst(0, 512 + first_phase + offset(), RESTART_AMPLITUDE, off_bin(), generator.uniform(0, 360),
+                              48, 6, CODE_A, 1, seed=seed + 50))
+    scene.bursts.append(Burst(0, 256 + follow_phase + generator.integers(0, 16) / 16.0, HOLD_AMPLITUDE,
+                              generator.uniform(-40e3, 40e3), generator.uniform(0, 360), 48, 6, CODE_A, 1,
+                              seed=seed + 51))
+    scene.bursts.append(Burst(1, 1024 + last_phase + offset(), RESTART_AMPLITUDE, off_bin(), generator.uniform(0, 360),
+                              48, 6, CODE_A, 1, seed=seed + 52))
+    finished = max(burst.last_sample() for burst in scene.bursts) + 300
+    scene.sample_count = finished + 100
+    scene.schedule = scene.regular_schedule()
+    return scene, {8: finished}
+
+
 def main():
     only = sys.argv[1:]
     makers = [long_burst, acquisition, config, mbist_traffic, reset_host, noise, doppler_edge, reset_offer]
@@ -904,7 +988,7 @@ def main():
                lone("pair_between", "between", 5.0, 10.0, None, 24, 1082, 1, guard=False, release=None,
                     seed_base=1985, pair=2.5),
                lone("replace_once", "replace", 5.0, 16.0, None, 24, 1082, 1, threshold=0x80, release=None,
-                    seed_base=1715)]
+                    seed_base=1715), replace_busy]
     makers += [workload(channels) for channels in range(8, 17)]
     makers += [crowd(channels) for channels in range(8, 17)]
     for make in makers:

@@ -1035,6 +1035,7 @@ module brx_tb;
       "late_replace":  test_lone("late_replace");
       "pair_between":  test_lone("pair_between");
       "replace_once":  test_lone("replace_once");
+      "replace_busy":  test_lone("replace_busy");
       "reset_offer":   test_reset_offer();
       "reset_write":   test_reset_write();
       default: begin

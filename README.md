@@ -102,12 +102,13 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   cannot see it because the BIST never reads on consecutive cycles; the requantizer's beam-0 hold-path bit, which
   only channels at odd turns read and whose loops absorb it (it moves DOPPLER by one to four units, inside the
   bench's tolerance); and host_tx's `bytes_left == 1` compare, whose differing case (a report length of 61) no
-  report has. On the repaired RTL four more control mutants survive (sign-off's mutant check still meets its bars,
-  26 of 30 and 16 of 20): the report builder's wait for a channel record (`record_position`) and the refiner's
+  report has. On the repaired RTL two more control mutants survive (sign-off's mutant check on the RTL at the head:
+  26 of 30 and 18 of 20): the report builder's wait for a channel record (`record_position`) and the refiner's
   `upper_side` update moved out of its FRACTION state, which reading the RTL shows to be equivalent (the record is
-  valid three cycles before byte 5, and `upper_side` is read only after a state that sets it either way); and
-  channel 8's header flag in the bank's read word and channel 6's eviction from its header, which a scene that
-  restarts every channel did not catch (it was not kept), so they have no test yet.
+  valid three cycles before byte 5, and `upper_side` is read only after a state that sets it either way). The
+  scene `replace_busy` catches the two others, channel 8's header flag in the bank's read word and channel 6's
+  eviction from its header: it holds channels 0 to 5 with weak bursts so that two strong bursts take channels 6
+  and 8 and are each restarted there once.
 - Weaknesses found: a channel started on noise reports about one time in ten (82 reports over ten noise seeds, all
   with a failed CRC flag, as the specification now states), and no run covers late candidates alone; arrival and
   Doppler accuracy are not specified, so the bench's tolerances come from the case generator and the model's
