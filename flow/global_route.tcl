@@ -5,6 +5,39 @@ open_stage 4_3_bist_hold
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
+# CLOCK DETOURS
+# Clock nets whose global-route guides run more than twice their pins' half perimeter plus
+# 200 um, as when a net goes round the end of a macro row. A guide counts its longer side, so
+# the length reads a little high.
+proc report_clock_detours {label} {
+  set detours {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getGuides]] == 0} {
+      continue
+    }
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr length [expr {max([$box dx], [$box dy])}]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length > 2 * $span + [ord::microns_to_dbu 200]} {
+      lappend detours [list [$net getName] [microns $length] [microns $span]]
+    }
+  }
+  puts "Clock nets with detours $label: [llength $detours]"
+  foreach detour [lrange [lsort -real -decreasing -index 1 $detours] 0 9] {
+    puts [format "  %-50s guides %8.1f um, pins %7.1f um apart" {*}$detour]
+  }
+}
+
 # SRAM INPUT DIODES
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
@@ -64,6 +97,29 @@ if {[catch {global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS
 }
 estimate_parasitics -global_routing
 report_corners "at global route"
+report_clock_detours "at global route"
+
+# CLOCK CELLS HELD
+# Each legalization below moves some clock buffers by a few microns, and the incremental router
+# then reroutes their nets through the congestion of that moment. In the twelfth pass a core_clk
+# trunk net whose buffers stand 295 um apart on either side of the ring0 macro row was rerouted
+# round the row's west end (1,879 um of guides), which delayed one branch by 0.55 ns and left
+# 1,715 hold misses for the hold repair. The cells that drive clock nets are locked until the
+# stage is saved, so their nets keep their first route.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend clock_cells $inst
+    }
+  }
+}
+puts "Clock cells held: [llength $clock_cells]"
 
 # INCREMENTAL REPAIR
 # Slew and capacitance from the routed wires first, then setup and hold. Each repair is
@@ -93,6 +149,7 @@ if {[llength $chained] > 0 && $::env(GRT_REMOVE_REBUFFER_RUNS)} {
     -max_passes $::env(GRT_REPAIR_PASSES) -skip_buffering
 }
 report_corners "after the rebuffer chains"
+report_clock_detours "after the rebuffer chains"
 
 repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
@@ -128,5 +185,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.rpt
 estimate_parasitics -global_routing
 report_design_area
 report_corners "after repair at global route"
+report_clock_detours "after repair at global route"
 
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 save_stage 5_1_grt
