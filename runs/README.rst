@@ -37,13 +37,16 @@ tree trials, 1.2       CTS    +0.070 ns       0          +0.101 ns --       --  
 tenth, trial c2        base   -0.387 ns       -0.65 ns   -0.052 ns 0        not run  --    55%   tenth_pass.rst
 tenth, 44df522         base   -0.081 ns       -0.08 ns   -0.040 ns 0        not run  --    54%   tenth_pass.rst
 eleventh, sign-off     GDS    +0.182 ns       0          +0.101 ns 0        0        33.0k 54%   eleventh_pass.rst
+twelfth, first try     GRT    -0.041 ns       -0.04 ns   -0.601 ns --       --       --    --    twelfth_pass.rst
+twelfth, clocks held   GRT    +0.054 ns       0          -0.159 ns --       --       --    --    twelfth_pass.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
 On placed rows, hold is with ideal clocks before any hold repair; sign-off rows give sign-off's worst hold over
-every mode and corner, and rows stopped at global route give the flow's own figures there. Base rows give the
-flow's own extraction of the routed base before the ECO rounds, and the tree-trial row the best trial's figures
-after the tree stage's repair. Utilization here is the tool's own figure over the whole core; the
-project's measure, which leaves out the keep-out, is in the floorplan check.
+every mode and corner, and rows stopped at global route give the flow's own figures there. Base rows give the flow's
+own extraction of the routed base before the ECO rounds, and the tree-trial row the best trial's figures after the
+tree stage's repair. The twelfth pass's rows are read at global route after the setup repair and before the hold
+repair, where its first try went wrong. Utilization here is the tool's own figure over the whole core; the project's
+measure, which leaves out the keep-out, is in the floorplan check.
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the ninth pass's
 (``make signoff`` of a57fad7 in the clone ``clean11``, release 1.1).

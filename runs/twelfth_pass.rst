@@ -1,0 +1,92 @@
+Twelfth pass: the repaired receiver and host link, laid out with the release 1.2 flow
+======================================================================================
+
+The twelfth pass lays out the RTL with the receiver and host-link repairs (specification, section "RTL freeze",
+last entries) with the flow of the eleventh pass and its two fixes: the ECO's buffer at SRAM inputs over their
+transition limit (7d928be) and the scan stitching that keeps a synchronizer's stages in order (520934f). It began
+as one ``make signoff NUM_CORES=8`` of 0ccac95 in a fresh clone with an empty build folder, on 2026-12-26 at
+21:46. It stopped in global routing at 23:58, and the same build was restarted from global routing at 01:09 with
+the fix below (f4020e3). The pass is therefore not one uninterrupted run.
+
+Synthesis and placement
+-----------------------
+
+The repaired RTL synthesizes to 45,608 cells (yosys's count before placement, buffers included), against 43,622
+for the eleventh pass's RTL. Placement, the tree and both scan-test hold stages finished at 22:12. In the scan order
+written at placement (``scan_order.tsv``) every synchronizer's first stage, the host reset synchronizer's
+among them, is followed by its own second stage, which the eleventh pass's crossing miss needed.
+
+Stop in global routing
+----------------------
+
+Timing at global route, before any repair there, against the eleventh pass (flow's figures, ns)::
+
+                                  setup WNS   hold WNS (slow)   hold WNS (fast)
+    eleventh pass                   -0.546        -0.041            -0.111
+    twelfth pass                    -1.046        -0.021            -0.117
+
+After the slew, capacitance and setup repairs and the removal of one run of rebuffer cells, the stage reported::
+
+    Timing after the rebuffer chains
+    corner  setup_wns  setup_tns   hold_wns   hold_tns
+    slow       -0.041      -0.04     -0.601     -32.32
+    fast        3.425       0.00     -0.468    -123.92
+    [INFO RSZ-0046] Found 1715 endpoints with hold violations.
+
+The eleventh pass had 523 endpoints at -0.089 ns there. The hold repair then ran for about half an hour, and its
+incremental routing stopped the stage::
+
+    [ERROR GRT-0183] Net clknet_0_u_core.u_decoder.request_clk: heap underflow during 3D maze routing.
+
+Cause
+-----
+
+We replayed the stage from the same database at the same thread count up to that point (same figures) and read
+the worst hold path, u_core.u_requant.quant_b0[0] to u_core.u_matched_filter_b0.line[0] at -0.60 ns (slow). Its
+capture clock takes 0.71 ns through clkbuf_2_0_1_core_clk_in, a sg13g2_buf_8 fed by a 0.31 pF net, where every
+other buffer of the path takes 0.13 to 0.23 ns. That net (clknet_2_0_0_core_clk_in) joins two trunk buffers that
+stand 295 um apart, one above and one below the macro row of u_ring0 and u_cand, close to the channel between
+u_ring0 and u_sym1. Its guides ran round the west end of the row, 1,764 um counting each guide's longer side. A
+legalization during the repairs had moved the lower buffer by 3.36 um, so the incremental router rerouted the net
+in the congestion of that moment. The clock net on which the hold repair stopped had gone the same way (2,009 um of
+guides for pins 410 um apart).
+
+At the first global route neither net detours. The stage's new report, run at that point in the restart, lists 33
+clock nets whose guides exceed twice their pins' half perimeter plus 200 um, the longest 1,411 um; neither of the two
+nets above is among them.
+
+Fix (f4020e3, ``flow/global_route.tcl``): every cell that drives a clock net is locked from the first global route
+to the stage's save (2,712 cells here), so legalization cannot move it and its nets keep their first route. The
+stage also reports the detoured clock nets at global route, after the rebuffer chains and at its end.
+
+Restart
+-------
+
+The restarted stage read the same timing at its first global route, then locked 2,712 cells. After the same
+repairs::
+
+    Timing after the rebuffer chains
+    corner  setup_wns  setup_tns   hold_wns   hold_tns
+    slow        0.054       0.00     -0.159      -0.54
+    fast        3.425       0.00     -0.117      -0.88
+    Clock nets with detours after the rebuffer chains: 33
+    [INFO RSZ-0046] Found 770 endpoints with hold violations.
+
+The detour report lists the same 33 nets as at the first global route, with the same lengths, and the worst hold
+endpoint is now an SRAM data input (u_core.u_nc0.u_macro/A_DIN[17]). No run of rebuffer cells was left to remove.
+Against the eleventh pass at the same point (setup -0.054 ns, hold -0.089 ns on 523 endpoints) setup is better by
+0.108 ns and hold worse by 0.070 ns on 247 more endpoints.
+
+The hold repair at global route was running when this record was written (02:50).
+
+Other checks on the RTL of this pass
+------------------------------------
+
+- The bench from Verilator's random initial values (``VERILATOR_EXTRA="--x-initial unique"``,
+  ``RUN_EXTRA="+verilator+rand+reset+2 +verilator+seed+N"``) passed all eleven runs for seeds 7, 11 and 23, and
+  from all ones (``+verilator+rand+reset+1``), on the RTL of 54f59b3, which this pass lays out.
+- Sign-off's design, bench, coverage and mutant checks on the RTL with the bench scene ``replace_busy`` (21dbfa4):
+  all pass, mutants 26 of 30 and 18 of 20, lines 99.27%, branches 98.81%.
+
+Not done in this session: the routed base's timing through sign-off's extraction, the ECO rounds, sign-off, the
+own checks and every figure that depends on them.

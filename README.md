@@ -76,15 +76,20 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   967d4bf, `runs/eleventh_pass.rst`), gave `SIGNOFF FAIL` with 26 checks passed and two failed: an SRAM address
   pin at 0.634 ns against its 0.595 ns transition limit, and a scan chain leaving the host reset synchronizer's
   first stage for a lockup latch. On that layout the core's power is 45.30 mW (`runs/power_1_2.rst`), setup
-  +0.182 ns and hold +0.101 ns. Both misses have fixes in the flow (7d928be, 520934f) that no full run has had
-  yet, and they stand in `signoff/pending`. The figures in the targets table are release 1.1's.
+  +0.182 ns and hold +0.101 ns. Both misses have fixes in the flow (7d928be, 520934f). `signoff/pending` is
+  empty, because the twelfth pass (below) is the run that judges them; a miss that stays goes back on the list
+  with its figure. The figures in the targets table are release 1.1's.
 - In progress, receiver and host link repairs (specification, section "RTL freeze", last entries; review table
   R30 to R38): the side of a bin-2 detection, the choice of a burst's channel by its strongest detection
   (replacement, displacement and requeue), the host reset taken into the core domain through a synchronizer, a
   WRITE applied whole across a host reset, and a READ answered with the registers as they stood before the bytes
   behind it. The bench has a scene for each that fails on the RTL before the change (`tests/cases/README.rst`),
-  and the reset-domain check (`make rdc`) names the old RTL's unsafe paths. These are in the RTL at the head and
-  in no layout yet: the next full run lays them out with the release 1.2 flow.
+  and the reset-domain check (`make rdc`) names the old RTL's unsafe paths. The bench also passes from three
+  random starts and from all ones. The twelfth pass lays the repaired RTL out with the release 1.2 flow
+  (`runs/twelfth_pass.rst`). It stopped once in global routing, where legalization had moved clock buffers and the
+  incremental router took their nets round a macro row (1,715 hold misses, then GRT-0183 in the hold repair). The
+  flow now locks the cells that drive clock nets through that stage (f4020e3), and the same build was restarted
+  there. It has not reached sign-off.
 - Signed off: the sign-off command passes every check on the ninth pass's layout, among them setup, hold and the
   clock-pin slew in every mode and corner, electrical, crossings, DRC with the global densities, LVS, routing,
   antennas, IR, gate-level simulation, equivalence, coverage and the mutant bars; every own check passes on it.
@@ -94,7 +99,8 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   integration notes (`doc/integration.rst`); the flow from RTL to GDS with three ECO rounds on sign-off's
   extraction as the last stages of `make signoff` (`runs/eco_stage.rst`); the own clock-path transition limit,
   closed by the third round's repeaters on clock nets that detour round a macro row.
-- Open: the two rows of `signoff/pending`, both from the eleventh pass (above).
+- Open: the twelfth pass's layout and its sign-off, which also judge the two misses of the eleventh pass and give
+  the repaired RTL its equivalence, crossings on the netlist and gate-level runs; release 1.2.
 - The setup margin is thin (71 ps at slow, on the channels' read-word paths). Placing the bank, loop filter and
   channels in one region is the structural step that would widen it.
 - Mutants that survive: an AGC compare bit that cannot change the result (total < 128 reads only bits 8 and 7); the
