@@ -77,7 +77,16 @@ endpoint is now an SRAM data input (u_core.u_nc0.u_macro/A_DIN[17]). No run of r
 Against the eleventh pass at the same point (setup -0.054 ns, hold -0.089 ns on 523 endpoints) setup is better by
 0.108 ns and hold worse by 0.070 ns on 247 more endpoints.
 
-The hold repair at global route was running when this record was written (02:50).
+The rest of the stage then ran as in the eleventh pass. It saved the global route at 03:18 with these figures
+(flow's estimate from the guides, ns)::
+
+                                        setup WNS   hold WNS (slow)   hold WNS (fast)
+    eleventh pass, end of the stage       +0.144        +0.217            +0.116
+    twelfth pass, end of the stage        +0.100        +0.181            +0.067
+
+Design area 1,950,027 um2 (55% of the core, the tool's own measure). No antenna violation was left, and the same 33
+clock nets detour as at the first global route. Detailed routing began at 03:18 and was still running when this
+session ended, so the routed base, the ECO rounds and sign-off are still to come.
 
 Other checks on the RTL of this pass
 ------------------------------------

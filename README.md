@@ -89,7 +89,8 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   (`runs/twelfth_pass.rst`). It stopped once in global routing, where legalization had moved clock buffers and the
   incremental router took their nets round a macro row (1,715 hold misses, then GRT-0183 in the hold repair). The
   flow now locks the cells that drive clock nets through that stage (f4020e3), and the same build was restarted
-  there. It has not reached sign-off.
+  there. The restarted stage ended with setup +0.100 ns and hold +0.067 ns by the flow's estimate. The pass has
+  not yet reached detailed routing's end or sign-off.
 - Signed off: the sign-off command passes every check on the ninth pass's layout, among them setup, hold and the
   clock-pin slew in every mode and corner, electrical, crossings, DRC with the global densities, LVS, routing,
   antennas, IR, gate-level simulation, equivalence, coverage and the mutant bars; every own check passes on it.
