@@ -87,7 +87,7 @@
       "+test=noise",
       "+test=doppler_edge",
       "+test=lone_sidelobe+lone_neighbour+lone_partial",
-      "+test=late_replace+pair_between+replace_once+replace_busy"
+      "+test=late_replace+pair_between+replace_once+replace_busy+displace_older"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,7 +7,9 @@ and the design's own hazards. A second review of the plan added the cases from R
 specification's section "Clock tree and power" for release 1.2, by a reviewer with no part in that section, added
 R19 to R29. A fourth review, of the receiver's detection and channel allocation rules after lone bursts were
 found lost, added R32 to R38 to the findings R30 and R31 that started it, and a fifth, of the host reset's entry
-into the core domain and the READ answer, added R39 to R44. Each finding below was
+into the core domain and the READ answer, added R39 to R44. A sixth review, of the mended match and restart
+rules after a burst was reported twice and a lone burst was lost, added R47 to R51 to the findings R45 and R46
+that started it. Each finding below was
 fixed in the specification (Ngauruhoe-BRX design specification and Ngauruhoe-BRX interface) or answered with a
 reason, and each names the test or run that covers it. A finding whose cover has not run yet says so.
 
@@ -183,7 +185,7 @@ reason, and each names the test or run that covers it. A finding whose cover has
    * - R33
      - serious
      - Two bursts on beam 0 three samples apart, each holding a channel in its header from a partial integration at PEAK 0x8A; a detection of the second at p + 2 matches both channels and could replace either. The bank restarted the first channel found, which could leave the first burst without a channel and report the second twice.
-     - A candidate that matches more than one channel is discarded in CAND_MERGED (rule 2) and restarts neither.
+     - A candidate that matches more than one channel is discarded in CAND_MERGED (rule 2) and restarts neither. Changed by R46 and R48: a candidate that could replace every channel it matches restarts the nearest.
      - bench pair_between (fails before the change, passes after)
    * - R34
      - serious
@@ -239,4 +241,39 @@ reason, and each names the test or run that covers it. A finding whose cover has
      - minor
      - BIST step 4 said both link FIFOs are cleared as after a core reset, while bytes taken after a host reset during BIST are kept.
      - Step 4 refers to the Outcomes row for those bytes.
+     - wording
+   * - R45
+     - serious
+     - HEADER_LEN 14, INTEG_LEN 2, THRESHOLD 0xFF, every channel held by ten bursts in their headers, a burst at 20 LSB over noise of 5 LSB whose detections (50, bin 1) wait together with PEAK 0x9C, 0x9D, 0x9A and 0xA8. The younger 0x9D takes the next channel that frees; 0x9C, 512 samples older, matches no channel because the match looked only forward from the channel's detection, takes the following channel, and the burst is reported twice. A displacement by a younger detection does the same.
+     - A candidate matches a channel when it was found before the channel's detection or within HEADER_LEN periods after it, decided on the two ages at the scan. A channel's fields are aged out in every state, so the ages never wrap.
+     - bench scene displace_older, the route through a displacement (fails before the change, passes after); the route through candidates waiting together has no scene
+   * - R46
+     - serious
+     - NUM_CHANNELS 16, reset values but PAYLOAD_LEN 24, noise of 4 LSB, a lone burst at 24 LSB and +31.77 kHz: (105, bin 2, 0x68) starts a channel, the peak (107, bin 1, 0xBC) is 40 samples old and goes back to the list, (109, bin 2, 0x69) matches no channel and starts another, and the peak, matching both, is discarded. The burst is lost.
+     - A candidate that could replace every channel it matches restarts the nearest (code-phase distance, then bin distance, then PEAK, then channel number).
+     - bench scene SCENE_BETWEEN (fails before the change, passes after)
+   * - R47
+     - serious
+     - A restart at any age from 96 samples: an older candidate, or one that comes back from the list late (a later detection, weaker after the AGC raised its step, took the channel), restarts the channel just after its reversal's boundary, and the new channel never sees it.
+     - A restart happens only while the candidate's age modulo 256 lies between 96 and 176 samples, by when the old channel has judged the boundary and the new one still has a whole segment before the next; at other ages the candidate goes back to the list.
+     - bench runs late_replace, replace_once and replace_busy (restarts inside the window); no scene restarts from an older candidate at a late age
+   * - R48
+     - minor
+     - A strong burst's sidelobe (42, bin 2, 0x94) nearer to a weaker burst's channel (43, bin 1, 0x80) than to its own (40, bin 1, 0xE8) restarts the weaker burst's channel, which the old rule 2 kept.
+     - The candidate restarts the nearest channel only if it could replace every channel it matches; otherwise it is merged.
+     - bench run pair_between (a candidate that could replace both channels); the case itself has no scene
+   * - R49
+     - serious
+     - A noise detection one sample and a bin from a lone burst's peak starts a channel while the peak waits; the channel passes a false reversal check or is released before the peak returns, so the peak, older or younger, matches it and is merged, and the burst is lost.
+     - None in this change. The case needs the channel to leave its header while the stronger detection waits, at least the wait of rule 3 and usually a whole header; the proposed fix (an older candidate twice as strong ignores such a channel) would start a second channel after the reversal when the first holds the burst. The specification states the case and the item stays open.
+     - not covered
+   * - R50
+     - minor
+     - Bursts at phases 40 and 43, each channel started 2 samples off its own peak (42 and 45): the second burst's full detection is nearer the first's channel and restarts it; the text said a detection lies nearer its own burst's channel.
+     - The specification states that such overlapping bursts can swap channels and the one left without is lost, as the interface allows.
+     - wording
+   * - R51
+     - minor
+     - Wording: the last tie-break, the moduli of the phase and bin distances, the claim that every detection of a burst matches its channel, a young candidate under rule 2, the wait for a candidate older than the channel, and whose HEADER_LEN sets the window.
+     - The specification and the interface give the channel number as the last tie-break, both moduli, the 2-sample and 1-bin bound, rules 2 and 3 apart, the age window, and the channel's latched HEADER_LEN for the match and the register's for expiry.
      - wording

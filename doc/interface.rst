@@ -322,16 +322,23 @@ all channels busy                                    candidates are tried in tur
                                                      only between detections made with the same INTEG_LEN, on the PEAK
                                                      bytes (byte + 0x20 for four times, 3.6 to 4.5 times in sums).
 a candidate matching a tracked burst                 same beam and bank, code phase within 2 samples and bin within 1,
-                                                     detected within one header length of the detection of a channel
-                                                     that tracks, has finished or was released. If the candidate
-                                                     matches one channel only, that channel is still in its header 96
-                                                     samples after the candidate's peak, both detections were made with
-                                                     the same INTEG_LEN, the candidate is at another phase or bin and
-                                                     its PEAK byte is at least 0x10 above the channel's (1.8 to 2.25
-                                                     times in sums), the channel restarts from the candidate and its
-                                                     earlier detection counts in CAND_MERGED. Otherwise the candidate
-                                                     is discarded (CAND_MERGED), and a new burst at that phase and bin
-                                                     within that time is discarded too.
+                                                     detected before the detection of a channel that tracks, has
+                                                     finished or was released, or within one header length after it,
+                                                     in whichever order the two were tried. The candidate can replace
+                                                     such a channel if the channel is still in its header, both
+                                                     detections were made with the same INTEG_LEN, the candidate is at
+                                                     another phase or bin and its PEAK byte is at least 0x10 above the
+                                                     channel's (1.8 to 2.25 times in sums). If it can replace every
+                                                     channel it matches, the nearest of them (smallest code-phase
+                                                     distance, then bin distance, then lowest PEAK, then lowest channel
+                                                     number) restarts from it when the candidate is tried at an age
+                                                     whose remainder modulo 256 samples lies between 96 and 176, and
+                                                     that channel's earlier detection counts in CAND_MERGED. At other
+                                                     ages the candidate goes back to the end of the list and waits.
+                                                     A candidate that cannot replace a channel it matches is
+                                                     discarded (CAND_MERGED), and a new burst at that phase and bin
+                                                     within that time is discarded too. The other channels that it
+                                                     matches keep their bursts.
 a channel started on noise or on a late candidate    released and counted in CAND_EXPIRED, or reported with FLAGS
                                                      bit 0 at 0 (see Reports without a burst)
 report FIFO full, host stalled                       the decoder holds its result and waits; channels that have

@@ -195,17 +195,26 @@ Channels
 ``brx_channel_bank`` gives candidates to channels, one at a time, taking the head of the candidate list. It scans
 the head candidate over five slots, whether or not a channel is free, and reads every channel's detection, whether
 the channel is still in its header (started, reversal not yet found), and whether it is free. A candidate matches
-a channel when both hold the same beam and bank, code phases within 2 samples and bins within 1, and the
-candidate was found within HEADER_LEN periods of the channel's own detection. A channel that has finished, or has
-been released but still holds its detection, counts for the match until (2 HEADER_LEN - 1) x 256 samples after
-that detection, so that late duplicates of a burst do not take a second channel. The candidate is then dealt with
-by the first rule that applies:
+a channel when both hold the same beam and bank, code phases within 2 samples and bins within 1 (phases taken
+modulo 256 and bins modulo 4), and the candidate was found before the channel's own detection or within
+HEADER_LEN periods after it. A channel that tracks, has finished, or has been released but still holds its
+detection, counts for the match until (2 HEADER_LEN - 1) x 256 samples after that detection, so that late
+duplicates of a burst do not take a second channel, and older ones do not either when a younger detection took
+the channel first. Both figures use the HEADER_LEN that the channel latched, and expiry uses the register's. The
+bank compares the ages of the two detections at the scan, not their times, so the match does not depend on the
+order in which the detections are scanned.
+
+A candidate can replace a matching channel when that channel is still in its header, its detection has the same
+integration length and lies at another phase or bin, and the candidate's PEAK is at least twice that channel's.
+Of the channels that a candidate matches, the nearest is the one with the smallest code-phase distance, then the
+smallest bin distance, then the lowest PEAK, then the lowest channel number. The candidate is then dealt with by
+the first rule that applies:
 
 1. Its header has ended (its age is more than (HEADER_LEN - 1) x 256 samples): discarded, CAND_EXPIRED.
-2. It matches a channel that it cannot replace (rule 3), or more than one channel: discarded, CAND_MERGED.
-3. It matches a channel still in its header whose detection has the same integration length, at another phase or
-   bin, with a PEAK at least twice that channel's: once the candidate is 96 samples old the channel restarts from
-   it, and its earlier detection counts in CAND_MERGED. A younger candidate goes back to the list as in rule 6.
+2. It matches a channel that it cannot replace: discarded, CAND_MERGED.
+3. It matches channels and can replace every one of them: when its age modulo 256 lies between 96 and 176
+   samples, the nearest of them restarts from it, and that channel's earlier detection counts in CAND_MERGED.
+   At any other age the candidate goes back to the list as in rule 6.
 4. A channel is free: the lowest free channel starts from the candidate.
 5. Its PEAK is at least four times the weakest detection of the same integration length among the channels still
    in their header: that channel restarts from the candidate, and the displaced detection counts in CAND_FULL.
@@ -226,15 +235,44 @@ times, which is 1.8 to 2.25 times and 3.6 to 4.5 times in sums.
   takes a channel held by one, while a burst displaces another burst's channel only from a detection 3.6 times
   stronger, and with its sidelobes only when it is about 33 times (15 dB) stronger.
 
-The wait of rule 3 keeps a channel that is about to find its reversal. A detection decided in the period just
+The age window of rule 3 keeps a channel that is about to find its reversal. The burst's period boundaries lie
+at n + 1 + 256 k for a candidate peak at sample n, and a matching channel's lie at most 2.5 samples later. A
+channel judges a boundary within 74 samples: its first segment ends 64 samples after the boundary, and the dot
+product leaves the loop filter at the sixth turn after that. A restart between a boundary and that judgement
+would lose the boundary, and when it is the reversal's the burst is lost. A detection decided in the period just
 before the inverted period would otherwise restart the channel about 13 samples after the reversal's boundary,
-and the new channel would never see that boundary. By 96 samples after the candidate's peak (sample n) the
-channel has judged the boundary at n + 1: its first segment ends 64 samples after the boundary, the dot product
-leaves the loop filter at the sixth turn after that, and a matching channel's boundary lies at most 2.5 samples
-after the candidate's, so the decision stands by n + 74. If the channel found its reversal there, the returning
-candidate is merged by rule 2, otherwise it restarts the channel, which then has a full period before its next
-boundary. A candidate that matches two channels lies between two bursts or two detections of one burst, and
-restarting either channel could leave a burst with no channel and the other with two, so it restarts neither.
+and an older candidate, or one that comes back from the list late, could restart it at any point of a period.
+From 96 samples after a boundary the channel has judged it. If the channel found its reversal there, the
+returning candidate is merged by rule 2, otherwise it restarts the channel. Up to 176 samples after the
+boundary, the new channel still has a whole segment of 64 samples, with a margin for the restart's own delay of
+two slots, before the next boundary.
+
+A candidate that matches two channels lies between two bursts, or between two detections of one burst. It
+restarts one of them only if it could replace both, and then the nearer:
+
+- The strongest detection of a burst between two weaker detections of the same burst that took channels while
+  it waited, for instance a code sidelobe in the next bin 2 samples before the peak and another 2 samples after
+  it: the strongest detection restarts the nearer of the two, or the weaker where both are equally near, and
+  the burst's channel follows it. The other channel keeps tracking the sidelobe and is released or reported with
+  a failed CRC, as any channel started on a sidelobe.
+- A detection that is weaker than, or at the place of, one channel it matches is a duplicate or a sidelobe of
+  that channel's burst, so it is merged and both channels are kept. A sidelobe of a strong burst in the next bin
+  that is nearer to a weaker burst's channel than to its own thus leaves the weaker burst its channel.
+- Two bursts whose peaks lie within 2 samples and a bin of each other count as one burst, as in the match. A
+  detection of one that is twice as strong as both channels restarts the nearer, which need not be its own
+  burst's: bursts 3 samples apart, each found first 2 samples off its peak, can swap channels, and the burst left
+  without one is lost. Such bursts overlap on one beam, and the interface lets them be lost or fail their CRC.
+
+Every detection within 2 samples and a bin of a channel's detection, and made before it or within HEADER_LEN
+periods after it, matches that channel in whichever order the detections are scanned. A younger detection can
+take a channel first when an older one waits in the list, as a candidate that goes round the list or waits for
+its restart does, and the older one is then merged into that channel, or restarts it when it is twice as strong.
+
+A channel that left its header before a stronger detection of its place returns from the list makes the bank
+merge that detection (rule 2), whichever of the two is older. When that channel was started on noise or a
+sidelobe near the burst's peak, for instance one sample and a bin away, the burst is lost. This needs the channel
+to pass its reversal check, or be released, while the stronger detection waits, which takes at least the wait of
+rule 3 and usually a whole header.
 
 The PEAK bytes are absolute sums, and a detection from an integration k times longer is about k times larger
 for the same signal to noise ratio. Rules 3 and 5 therefore compare only detections of the same integration
@@ -932,3 +970,20 @@ Changes after the freeze, each with its reason:
   parser alone, outside the bench, that delayed the pin into ``u_link_up_sync`` by 0 to 7 ns and swept the fall
   over a core_clk period failed in 354 of 900 runs before the change and passed all 900 after it. Zero-delay
   simulation of the chip cannot show it, and the bench has no such run.
+- ``brx_channel_bank`` matches a candidate to a channel when it was found before the channel's detection or
+  within HEADER_LEN periods after it, deciding on the ages of the two detections at the scan. A candidate that
+  could replace every channel it matches restarts the nearest of them (code-phase distance, then bin distance,
+  then PEAK, then channel number), where it was discarded when it matched two, and a restart waits for the
+  candidate's age modulo 256 samples to lie between 96 and 176, where it needed only an age of 96.
+  ``brx_channel`` ages out its detection fields in every state, not only when free, and shows whether it holds
+  them in bit 46 of every word that carries them. Reason: once waiting candidates were tried in turn, a younger
+  detection of a burst could take a channel before an older one was scanned. The older one then matched no
+  channel, because the match looked only forward from the channel's detection, took a second channel, and the
+  burst was reported twice (HEADER_LEN 14, every channel held, a burst at 20 LSB over noise of 5 LSB whose four
+  detections waited together; also after a displacement). A lone burst at 24 LSB over noise of 4 LSB
+  (NUM_CHANNELS 16) was lost when sidelobes in the next bin 2 samples either side of its peak took two channels
+  while the peak waited, and the peak, matching both, was discarded. A design review of the mended rules found
+  that an older candidate, or one coming back from the list late, could restart a channel just after the
+  reversal's boundary, and that a strong burst's sidelobe nearer to a weaker burst's channel would take it. The
+  ages replace the 8-bit difference of the two times, which wrapped for a channel whose detection was more than
+  8,192 samples old, since only a free channel's fields were aged out.

@@ -444,6 +444,8 @@ def story_order(scene, detections):
     """late: a channel restarts after its burst's reversal. replace: the burst's channel restarts at least a
     period before the reversal and at no later detection. between: a detection matches the channels of two
     bursts and could replace either."""
+    if scene.lone == "older":
+        return older_order(scene, detections)
     events = allocation_story(scene, detections)
     restarts = [event for event in events if event[0] == "replace"]
     if scene.lone == "late":
@@ -464,6 +466,70 @@ def story_order(scene, detections):
     if scene.lone == "busy":
         return busy_order(scene, events)
     return None
+
+
+def older_order(scene, detections):
+    """older: every burst but the last holds a channel, the last one's partial first detection waits, and its
+    next detection, four times the weakest burst in its header (the one marked optional), displaces that burst.
+    No channel frees before then, and enough free afterwards for the waiting detection and every other candidate
+    well before the reversal of the last burst."""
+    strong = scene.bursts[-1]
+    displaced = next(index for index, burst in enumerate(scene.bursts) if burst.optional)
+    mine = [entry for entry in detections if belongs(strong, entry[1], strong.beam)]
+    if len(mine) < 2 or mine[0][1] >= strong.arrival + 512 or mine[1][1] != mine[0][1] + 512:
+        return None
+    first, second = [(sample, model.peak_byte(sums[bin_index])) for _, sample, bin_index, sums in mine[:2]]
+    events = allocation_story(scene, [entry for entry in detections if entry[1] < second[0]
+                                      and not belongs(strong, entry[1], entry[0])])
+    starts = [event for event in events if event[0] == "start"]
+    if sorted(event[7] for event in starts if event[1] < first[0]) != list(range(len(scene.bursts) - 1)):
+        return None
+    if len(starts) != len(scene.bursts) - 1 or any(event[7] is None for event in events):
+        return None
+
+    def weakest(sample):
+        channels = {}
+        for _, decided, _, _, peak, _, number, owner in events:
+            if number is not None and decided <= sample:
+                reversal = scene.bursts[owner].arrival + 256 * (scene.header_len - 1)
+                end = decided + 256 * scene.header_len
+                if decided + RESTART_SAMPLES < reversal:
+                    end = reversal + REVERSAL_FOUND
+                channels[number] = (peak, owner, end)
+        held = sorted((peak, owner, end) for peak, owner, end in channels.values() if end > sample)
+        return held[0] if held and (len(held) == 1 or held[1][0] > held[0][0]) else None
+
+    waiting = weakest(first[0])
+    target = weakest(second[0])
+    if not waiting or not target or first[1] >= waiting[0] + 0x20 or second[1] < target[0] + 0x20:
+        return None
+    if target[1] != displaced or target[2] < second[0] + DISPLACE_MARGIN:
+        return None
+    reversal = strong.arrival + 256 * (scene.header_len - 1)
+    restarts = [entry for entry in mine[2:] if entry[1] + RESTART_SAMPLES < reversal + REVERSAL_FOUND
+                and model.peak_byte(entry[3][entry[2]]) >= second[1] + 0x10]
+    if restarts:
+        return None
+
+    # The waiting detection takes a channel by the release that follows every other candidate: a detection of
+    # the displaced burst or of none, or one made after its burst's channel may have been given to another
+    rivals = [entry[1] for entry in detections if second[0] < entry[1] < reversal and not any(
+        belongs(burst, entry[1], entry[0]) and entry[1] <= burst.last_sample()
+        for index, burst in enumerate(scene.bursts) if index != displaced)]
+    releases = sorted(burst.last_sample() for burst in scene.bursts[:-1] if not burst.optional)
+    if releases[0] < second[0] + DISPLACE_MARGIN or len(rivals) >= len(releases):
+        return None
+    if releases[len(rivals)] + FREE_MARGIN > reversal:
+        return None
+    scene.final_peaks.setdefault(len(scene.bursts) - 1, set()).add(second[1])
+    return "%02X waits, %02X displaces %02X, a channel for it by %d" % (first[1], second[1], target[0],
+                                                                      releases[len(rivals)])
+
+
+# Samples from a displacing detection to the end of its target's header and to the first release, and from
+# the release that serves the waiting detection to its burst's reversal
+DISPLACE_MARGIN = 60
+FREE_MARGIN = 200
 
 
 # Channels that the first bursts of the busy scene hold, and samples from the latest start to the end of the
@@ -505,7 +571,7 @@ def verify_lone(scene, beams):
     for scale in (0.9, 1.0, 1.1):
         detections = lone_detections(scene, beams, scale)
         counts.append(len(detections))
-        order = story_order if scene.lone in ("late", "replace", "between", "busy") else lone_order
+        order = story_order if scene.lone in ("late", "replace", "between", "busy", "older") else lone_order
         if order(scene, detections) is None:
             problems.append("no %s order with the first floor scaled by %.1f" % (scene.lone, scale))
     if scene.first_floor_guard and len(set(counts)) > 1:
@@ -934,6 +1000,8 @@ def lone(name, kind, sigma, amplitude, doppler_hz, payload_len, first_arrival, s
 
 HOLD_AMPLITUDE = 8.0
 RESTART_AMPLITUDE = 14.0
+WEAKEST_AMPLITUDE = 6.0
+DISPLACE_AMPLITUDE = 14.0
 
 
 def replace_busy(attempt):
@@ -978,6 +1046,39 @@ def replace_busy(attempt):
     return scene, {8: finished}
 
 
+def displace_older(attempt):
+    # Ten bursts from the first integration hold channels 0 to 9 through a long header. A stronger burst on
+    # beam 1 is first found on one period of an integration, too weak to displace any of them, and waits. Its
+    # next detection is four times the weakest, the last burst on beam 0, and displaces it. Channels free only
+    # after that, when the first bursts end.
+    seed = 4201 + attempt
+    generator = np.random.default_rng(seed)
+    scene = Scene("displace_older", 0, 5.0, seed, header_len=8, payload_len=24, threshold=0x80)
+    scene.lone = "older"
+    scene.agc_release = None
+
+    def near_bin():
+        return bin_centre(generator) + generator.uniform(-2000, 2000)
+
+    weak_phase = int(generator.integers(200, 240))
+    strong_phase = weak_phase - int(generator.integers(60, 120))
+    for beam, count, taken in ((0, 4, weak_phase), (1, 5, strong_phase)):
+        choices = [phase for phase in range(8, 248, 4) if abs(phase - taken) > 8]
+        for phase in np.sort(generator.choice(choices, count, replace=False)):
+            scene.bursts.append(Burst(beam, phase + 1 + generator.integers(0, 16) / 16.0, HOLD_AMPLITUDE, near_bin(),
+                                      generator.uniform(0, 360), 24, 8, CODE_A, 1, seed=seed + 10 * beam + int(phase)))
+    weakest = Burst(0, weak_phase + 1 + generator.integers(0, 16) / 16.0, WEAKEST_AMPLITUDE, near_bin(),
+                    generator.uniform(0, 360), 24, 8, CODE_A, 1, reported=False, seed=seed + 1)
+    weakest.optional = True
+    scene.bursts.append(weakest)
+    scene.bursts.append(Burst(1, 1024 + strong_phase + 1 + generator.integers(0, 16) / 16.0, DISPLACE_AMPLITUDE,
+                              near_bin(), generator.uniform(0, 360), 24, 8, CODE_A, 1, must_decode=True, seed=seed + 2))
+    finished = max(burst.last_sample() for burst in scene.bursts) + 300
+    scene.sample_count = finished + 100
+    scene.schedule = scene.regular_schedule()
+    return scene, {8: finished, 11: len(scene.bursts) - 1}
+
+
 def main():
     only = sys.argv[1:]
     makers = [long_burst, acquisition, config, mbist_traffic, reset_host, noise, doppler_edge, reset_offer]
@@ -988,7 +1089,7 @@ def main():
                lone("pair_between", "between", 5.0, 10.0, None, 24, 1082, 1, guard=False, release=None,
                     seed_base=1985, pair=2.5),
                lone("replace_once", "replace", 5.0, 16.0, None, 24, 1082, 1, threshold=0x80, release=None,
-                    seed_base=1715), replace_busy]
+                    seed_base=1715), replace_busy, displace_older]
     makers += [workload(channels) for channels in range(8, 17)]
     makers += [crowd(channels) for channels in range(8, 17)]
     for make in makers:

@@ -443,8 +443,8 @@ module brx_channel (
     end else begin
       turn_delayed <= turn;
 
-      // The bank ages out the fields of an idle channel a cycle after its turn
-      if (turn_delayed && forget_fields && (state == IDLE)) begin
+      // The bank ages out the detection fields a cycle after the turn that showed them
+      if (turn_delayed && forget_fields) begin
         fields_valid <= 1'b0;
       end
 
@@ -596,10 +596,11 @@ module brx_channel (
     read_word[29:22] = detect_time;
     read_word[33:30] = header_len;
     case (kind)
-      KIND_FREE: begin
-        read_word[34] = fields_valid;
+      KIND_FREE, KIND_TRACK: begin
+        read_word[46] = fields_valid;
       end
       KIND_DONE, KIND_REPORT: begin
+        read_word[46] = fields_valid;
         if (state == DONE) begin
           read_word[37:34] = stamp;
           read_word[49]    = 1'b1;

@@ -306,30 +306,42 @@ module brx_channel_bank #(
   assign cand_time        = cand_data[16:0];
 
   // MERGE, TIME-OUT AND AGEING
-  // One subtractor serves all three, in units of 32 samples. A channel shows the detection time of
-  // its burst: in a scan it is compared with the candidate's, at a boundary check with the sample
-  // number, and on an idle channel outside a scan also with the sample number. A candidate that has
-  // not expired is at most (HEADER_LEN - 1) x 256 samples old, so fields older than
-  // (2 x HEADER_LEN - 1) x 256 samples can match none, and they are dropped before the 8-bit time
-  // wraps.
+  // Times are compared in units of 32 samples. A channel shows the detection time of its burst, whose
+  // age at the sample number serves the boundary check and ageing. A channel's fields are dropped
+  // (2 x HEADER_LEN - 1) x 256 samples after its detection, whatever its state, so that age never
+  // wraps. A candidate matches a channel when it was found before the channel's detection or within
+  // HEADER_LEN periods after it, which is decided on the two ages, so the order of the scans does
+  // not matter.
   logic       scanning;
-  logic       check;
   logic [7:0] elapsed;
+  logic [7:0] cand_elapsed;
   logic [7:0] phase_distance;
   logic [1:0] bin_distance;
   logic       fields;
+  logic       recent;
   logic       match;
+  logic       allocated;
 
-  assign check          = (kind == KIND_PRODUCT) && word[35];
-  assign elapsed        = ((scanning && !check) ? cand_time[12:5] : sample_number[12:5]) - word_time;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocated <= 1'b0;
+    end else begin
+      allocated <= allocate;
+    end
+  end
+
+  assign elapsed        = sample_number[12:5] - word_time;
+  assign cand_elapsed   = sample_number[12:5] - cand_time[12:5];
   assign phase_distance = cand_phase - word[19:12] + 8'd2;
   assign bin_distance   = cand_bin - word[21:20];
-  assign fields         = (kind == KIND_TRACK) || (kind == KIND_DONE) || ((kind == KIND_FREE) && word_valid && word[34]);
+  assign fields         = ((kind == KIND_TRACK) || (kind == KIND_DONE) || ((kind == KIND_FREE) && word_valid)) && word[46];
+  assign recent         = {1'b0, elapsed} <= {1'b0, cand_elapsed} + {1'b0, word_header_len, 3'd0};
   assign match          = fields && (word[11] == cand_beam) && (word[10] == cand_bank) && (phase_distance <= 8'd4)
-                          && (bin_distance != 2'd2) && (elapsed <= {1'b0, word_header_len, 3'd0});
+                          && (bin_distance != 2'd2) && recent;
   assign timeout        = elapsed > {1'b0, word_header_len - 4'd2, 3'd6};
-  assign forget         = !scanning && (kind == KIND_FREE) && word_valid && word[34]
-                          && ({1'b0, elapsed} > {1'b0, word_header_len, 4'd0} - 9'd8);
+
+  // The word of a channel that starts at this turn still shows its old fields
+  assign forget         = fields && !allocated && ({1'b0, elapsed} > {1'b0, word_header_len, 4'd0} - 9'd8);
 
   // EXPIRY
   logic [16:0] age;
@@ -338,13 +350,14 @@ module brx_channel_bank #(
   assign age     = sample_number[16:0] - cand_time;
   assign expired = age > {5'd0, cfg_header_len - 4'd1, 8'd0};
 
-  // A channel has judged the period boundary after the candidate's peak within 74 samples: the first
-  // segment ends 64 samples after the boundary, its dot product leaves the loop filter six turns
-  // later, and the channel's boundary lies up to 2.5 samples after the candidate's. A replacement
-  // waits for 96 samples, so that a channel that has just found its reversal is kept.
-  logic settled;
+  // A channel judges a period boundary within 74 samples: the first segment ends 64 samples after it,
+  // its dot product leaves the loop filter six turns later, and the channel's boundary lies up to 2.5
+  // samples after the candidate's. A restart falls 96 to 176 samples after a boundary of the burst, so
+  // that the old channel has judged the boundary before and the new one has a whole segment before the
+  // next.
+  logic restart_window;
 
-  assign settled = age >= 17'd96;
+  assign restart_window = (age[7:0] >= 8'd96) && (age[7:0] <= 8'd176);
 
   // START VALUES
   // The channel starts at its next turn, on the sample after this one: chip 0 of a period lies at
@@ -380,11 +393,12 @@ module brx_channel_bank #(
 
   alloc_state_t alloc_state;
   logic [2:0]   rounds;
-  logic         merged;
   logic         found_free;
   logic [3:0]   free_channel;
-  logic         found_replace;
-  logic [3:0]   replace_channel;
+  logic         found_near;
+  logic [3:0]   near_channel;
+  logic [14:0]  near_rank;
+  logic         held;              // a matching channel cannot be replaced
   logic         found_weakest;
   logic [3:0]   weakest_channel;
   logic [7:0]   weakest_peak;
@@ -442,6 +456,14 @@ module brx_channel_bank #(
   assign weaker      = !found_weakest || (word_peak < weakest_peak);
   assign displacing  = found_weakest && ({1'b0, cand_peak} >= {1'b0, weakest_peak} + 9'h020);
 
+  // NEAREST MATCH
+  // Ranked by code-phase distance, bin distance, PEAK and channel number, lowest first
+  logic [1:0]  phase_offset;
+  logic [14:0] rank;
+
+  assign phase_offset = (phase_distance[2:0] == 3'd2) ? 2'd0 : (phase_distance[0] ? 2'd1 : 2'd2);
+  assign rank         = {phase_offset, bin_distance[0], word_peak, word_channel};
+
   // EXPIRY EVENTS
   // A channel that gives up without finding the reversal was started after its header had ended, so it
   // counts as an expired candidate too. An abandon in the cycle of an allocation expiry is counted a
@@ -479,11 +501,12 @@ module brx_channel_bank #(
     if (!rst_n) begin
       alloc_state       <= ALLOC_IDLE;
       rounds            <= 3'd0;
-      merged            <= 1'b0;
       found_free        <= 1'b0;
       free_channel      <= 4'd0;
-      found_replace     <= 1'b0;
-      replace_channel   <= 4'd0;
+      found_near        <= 1'b0;
+      near_channel      <= 4'd0;
+      near_rank         <= '0;
+      held              <= 1'b0;
       found_weakest     <= 1'b0;
       weakest_channel   <= 4'd0;
       weakest_peak      <= 8'd0;
@@ -504,20 +527,21 @@ module brx_channel_bank #(
           if (cand_valid && !alloc_hold && quant_valid) begin
             alloc_state   <= ALLOC_SCAN;
             rounds        <= 3'd0;
-            merged        <= 1'b0;
             found_free    <= 1'b0;
-            found_replace <= 1'b0;
+            found_near    <= 1'b0;
+            held          <= 1'b0;
             found_weakest <= 1'b0;
           end
         end
         ALLOC_SCAN: begin
-          // A candidate that matches two channels restarts neither
-          if (match && (!replaceable || (found_replace && (word_channel != replace_channel)))) begin
-            merged <= 1'b1;
+          // A candidate that could replace every channel it matches restarts the nearest one
+          if (match && (!found_near || (rank < near_rank))) begin
+            found_near   <= 1'b1;
+            near_channel <= word_channel;
+            near_rank    <= rank;
           end
-          if (match && replaceable && !found_replace) begin
-            found_replace   <= 1'b1;
-            replace_channel <= word_channel;
+          if (match && !replaceable) begin
+            held <= 1'b1;
           end
           if ((kind == KIND_FREE) && word_valid && !found_free) begin
             found_free   <= 1'b1;
@@ -533,17 +557,17 @@ module brx_channel_bank #(
           end
           if (decide) begin
             displace <= 1'b0;
-            if (expired || merged) begin
+            if (expired || held) begin
               alloc_state    <= ALLOC_IDLE;
               cand_pop       <= 1'b1;
               expire_now     <= expired;
               ev_cand_merged <= !expired;
-            end else if (found_replace && !settled) begin
+            end else if (found_near && !restart_window) begin
               alloc_state  <= ALLOC_IDLE;
               cand_requeue <= 1'b1;
-            end else if (found_replace) begin
+            end else if (found_near) begin
               alloc_state  <= ALLOC_EVICT;
-              free_channel <= replace_channel;
+              free_channel <= near_channel;
             end else if (found_free) begin
               alloc_state <= ALLOC_START;
             end else if (displacing) begin

@@ -1036,6 +1036,7 @@ module brx_tb;
       "pair_between":  test_lone("pair_between");
       "replace_once":  test_lone("replace_once");
       "replace_busy":  test_lone("replace_busy");
+      "displace_older": test_lone("displace_older");
       "reset_offer":   test_reset_offer();
       "reset_write":   test_reset_write();
       default: begin
@@ -1799,6 +1800,9 @@ module brx_tb;
     int busy_since;
     watchdog_cycles = 120000;
     scene_power_up(name);
+    if (info[11] != 0 && num_channels != info[11]) begin
+      fail($sformatf("%s: the scene needs %0d channels, CHANNELS reads %0d", name, info[11], num_channels));
+    end
     strays_allowed = 1'b1;
     watchdog_cycles = 17 * (sample_count + 3500);
     hi_stall_percent = 10;
