@@ -86,7 +86,7 @@
       "+test=reset_host+reset_offer+reset_write",
       "+test=noise",
       "+test=doppler_edge",
-      "+test=lone_sidelobe+lone_neighbour+lone_partial",
+      "+test=lone_sidelobe+lone_neighbour+lone_partial+lone_flanked",
       "+test=late_replace+pair_between+replace_once+replace_busy+displace_older"
     ]
   },

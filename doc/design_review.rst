@@ -251,7 +251,7 @@ reason, and each names the test or run that covers it. A finding whose cover has
      - serious
      - NUM_CHANNELS 16, reset values but PAYLOAD_LEN 24, noise of 4 LSB, a lone burst at 24 LSB and +31.77 kHz: (105, bin 2, 0x68) starts a channel, the peak (107, bin 1, 0xBC) is 40 samples old and goes back to the list, (109, bin 2, 0x69) matches no channel and starts another, and the peak, matching both, is discarded. The burst is lost.
      - A candidate that could replace every channel it matches restarts the nearest (code-phase distance, then bin distance, then PEAK, then channel number).
-     - bench scene SCENE_BETWEEN (fails before the change, passes after)
+     - bench scene lone_flanked, the peak between two weaker detections 2 samples either side in the next bin (fails before the change, passes after)
    * - R47
      - serious
      - A restart at any age from 96 samples: an older candidate, or one that comes back from the list late (a later detection, weaker after the AGC raised its step, took the channel), restarts the channel just after its reversal's boundary, and the new channel never sees it.

@@ -391,7 +391,87 @@ def lone_order(scene, detections):
     if scene.lone == "partial":
         return "first at %d, phase offset %d" % (first, offset) if (
             abs(offset) == 2 and first < burst.arrival + 256 * scene.integ_len + 255) else None
+    if scene.lone == "flanked":
+        return flanked_order(scene, detections, mine)
     return None
+
+
+# Age at which a candidate twice as strong as its channel restarts it, and the smallest channel count
+RESTART_AGE = 96
+FEWEST_CHANNELS = 8
+
+
+def flanked_order(scene, detections, mine):
+    """flanked: the burst's first detection and a later one that does not match it both take channels while its
+    strongest detection, which matches both and is twice as strong as each, waits to be RESTART_AGE samples old.
+
+    Every detection up to the second start must leave a channel for it, even with the fewest channels. The
+    strongest then restarts the nearer channel, the weaker on a tie, and each later detection of the burst
+    either merges or restarts that same channel. The PEAK of its last restart goes to the report.
+    """
+    burst = scene.bursts[0]
+    strongest = max([entry for entry in mine if entry[1] < mine[0][1] + 8], key=lambda entry: entry[3][entry[2]])
+
+    # A cell 2 samples from the strongest can lie outside the window of the burst's nominal peak
+    def own(entry):
+        offset = abs((entry[1] - strongest[1] + 128) % 256 - 128)
+        return entry[0] == burst.beam and (belongs(burst, entry[1], entry[0]) or (
+            offset <= 2 and entry[1] >= strongest[1] - 2))
+
+    mine = [entry for entry in detections if own(entry)]
+    first = mine[0]
+    others = [index for index, entry in enumerate(mine) if index > 0 and entry[1] <= strongest[1] + RESTART_AGE
+              and entry is not strongest]
+    if first is strongest or len(others) != 1:
+        return None
+    second = mine[others[0]]
+
+    def peak(entry):
+        return model.peak_byte(entry[3][entry[2]])
+
+    def distance(entry, channel):
+        bins = (entry[2] - channel[1]) % 4
+        return abs((entry[1] - channel[0] + 128) % 256 - 128), min(bins, 4 - bins)
+
+    def matches(entry, channel):
+        phase, bins = distance(entry, channel)
+        return phase <= 2 and bins <= 1
+
+    channels = [[first[1] % 256, first[2], peak(first)], [second[1] % 256, second[2], peak(second)]]
+    if matches(second, channels[0]) or not all(matches(strongest, channel) for channel in channels):
+        return None
+    if any(peak(strongest) < channel[2] + 0x10 for channel in channels):
+        return None
+    if len([entry for entry in detections if entry[1] <= second[1]]) > FEWEST_CHANNELS:
+        return None
+
+    # The bank takes candidate times in units of 32 samples, and before the mend the strongest matched a
+    # channel only when it was not found in an earlier unit than the channel's detection. No other
+    # detection may displace either channel, since the strongest would then match one channel only.
+    if (strongest[1] - 2) // 32 < (second[1] + 2) // 32:
+        return None
+    weakest = min(peak(first), peak(second))
+    if any(peak(entry) >= weakest + 0x20 for entry in detections if not own(entry)):
+        return None
+
+    # Mended rules from the strongest on, with the burst's channel in its header until after the reversal
+    header_end = burst.arrival + 256 * (scene.header_len - 1) + REVERSAL_FOUND
+    tracking = None
+    for entry in [strongest] + mine[others[0] + 1:]:
+        nearest = min(channels, key=lambda channel: distance(entry, channel) + (channel[2],))
+        if not matches(entry, nearest):
+            return None
+        restarts = (entry[1] + RESTART_AGE < header_end and distance(entry, nearest) != (0, 0)
+                    and peak(entry) >= nearest[2] + 0x10)
+        if restarts and tracking is not None and tracking is not nearest:
+            return None
+        if restarts:
+            tracking = nearest
+            nearest[:] = [entry[1] % 256, entry[2], peak(entry)]
+    if tracking is None:
+        return None
+    scene.final_peaks.setdefault(0, set()).add(tracking[2])
+    return "channels from %d and %d, PEAK %02X from %d" % (first[1], second[1], tracking[2], strongest[1])
 
 
 # Samples from a channel's start to the boundary product that shows it the reversal
@@ -1084,7 +1164,8 @@ def main():
     makers = [long_burst, acquisition, config, mbist_traffic, reset_host, noise, doppler_edge, reset_offer]
     makers += [lone("lone_sidelobe", "sidelobes", 4.0, 24.0, 11.6e3, 24, 4005.5, 1),
                lone("lone_neighbour", "neighbour", 4.0, 24.0, 60.6e3, 24, 1800, 256),
-               lone("lone_partial", "partial", 5.0, 12.0, None, 96, 300, 200, guard=False, release=None)]
+               lone("lone_partial", "partial", 5.0, 12.0, None, 96, 300, 200, guard=False, release=None),
+               lone("lone_flanked", "flanked", 4.0, 24.0, 30.0e3, 24, 1540, 1, seed_base=400975)]
     makers += [lone("late_replace", "late", 5.0, 8.0, -14978.0, 24, 1082, 1, guard=False, release=768, seed_base=1561),
                lone("pair_between", "between", 5.0, 10.0, None, 24, 1082, 1, guard=False, release=None,
                     seed_base=1985, pair=2.5),

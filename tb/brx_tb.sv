@@ -1032,6 +1032,7 @@ module brx_tb;
       "lone_sidelobe": test_lone("lone_sidelobe");
       "lone_neighbour": test_lone("lone_neighbour");
       "lone_partial":  test_lone("lone_partial");
+      "lone_flanked":  test_lone("lone_flanked");
       "late_replace":  test_lone("late_replace");
       "pair_between":  test_lone("pair_between");
       "replace_once":  test_lone("replace_once");

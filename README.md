@@ -80,17 +80,16 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   empty, because the twelfth pass (below) is the run that judges them; a miss that stays goes back on the list
   with its figure. The figures in the targets table are release 1.1's.
 - In progress, receiver and host link repairs (specification, section "RTL freeze", last entries; review table
-  R30 to R38): the side of a bin-2 detection, the choice of a burst's channel by its strongest detection
+  R30 to R51): the side of a bin-2 detection, the choice of a burst's channel by its strongest detection
   (replacement, displacement and requeue), the host reset taken into the core domain through a synchronizer, a
-  WRITE applied whole across a host reset, and a READ answered with the registers as they stood before the bytes
-  behind it. The bench has a scene for each that fails on the RTL before the change (`tests/cases/README.rst`),
-  and the reset-domain check (`make rdc`) names the old RTL's unsafe paths. The bench also passes from three
-  random starts and from all ones. The twelfth pass lays the repaired RTL out with the release 1.2 flow
-  (`runs/twelfth_pass.rst`). It stopped once in global routing, where legalization had moved clock buffers and the
-  incremental router took their nets round a macro row (1,715 hold misses, then GRT-0183 in the hold repair). The
-  flow now locks the cells that drive clock nets through that stage (f4020e3), and the same build was restarted
-  there. The restarted stage ended with setup +0.100 ns and hold +0.067 ns by the flow's estimate. The pass has
-  not yet reached detailed routing's end or sign-off.
+  WRITE applied whole across a host reset, a READ answered with the registers as they stood before the bytes
+  behind it, and the mended match and restart rules of the channel bank (a detection matches its burst's channel
+  in whichever order the two are scanned, a detection that could replace every channel it matches restarts the
+  nearest, and a restart falls 96 to 176 samples after a boundary of the burst). The bench has a scene for each
+  that fails on the RTL before the change (`tests/cases/README.rst`), and the reset-domain check (`make rdc`)
+  names the old RTL's unsafe paths. The thirteenth pass lays out the RTL at the head (`runs/thirteenth_pass.rst`).
+  The twelfth pass (`runs/twelfth_pass.rst`), which laid out the RTL before the channel bank's mend, goes on in
+  its own build as a check of the flow's later stages.
 - Signed off: the sign-off command passes every check on the ninth pass's layout, among them setup, hold and the
   clock-pin slew in every mode and corner, electrical, crossings, DRC with the global densities, LVS, routing,
   antennas, IR, gate-level simulation, equivalence, coverage and the mutant bars; every own check passes on it.
@@ -100,8 +99,14 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   integration notes (`doc/integration.rst`); the flow from RTL to GDS with three ECO rounds on sign-off's
   extraction as the last stages of `make signoff` (`runs/eco_stage.rst`); the own clock-path transition limit,
   closed by the third round's repeaters on clock nets that detour round a macro row.
-- Open: the twelfth pass's layout and its sign-off, which also judge the two misses of the eleventh pass and give
-  the repaired RTL its equivalence, crossings on the netlist and gate-level runs; release 1.2.
+- Open: the thirteenth pass's layout and its sign-off, which also judge the two misses of the eleventh pass and
+  give the repaired RTL its equivalence, crossings on the netlist and gate-level runs; release 1.2.
+- Open, cell count: the flow's synthesis of the RTL at the head gives 34,445 logic cells at NUM_CHANNELS = 10,
+  33,388 at 9 and 31,934 at 8 (buffers, ties and pads aside, counted from `1_2_yosys.v` of `make synth` with the
+  parameter changed in a scratch copy). The receiver repairs added about 1,400 cells, so the setting nearest
+  32,000 is now 8, not 10. NUM_CHANNELS stays 10 in this change: the bench scenes about channel allocation
+  (replace_busy, displace_older, lone_sidelobe) are built for ten channels, and a change of the setting is a new
+  layout of its own.
 - The setup margin is thin (71 ps at slow, on the channels' read-word paths). Placing the bank, loop filter and
   channels in one region is the structural step that would widen it.
 - Mutants that survive: an AGC compare bit that cannot change the result (total < 128 reads only bits 8 and 7); the
