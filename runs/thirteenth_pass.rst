@@ -1,0 +1,39 @@
+Thirteenth pass: the receiver repairs with the mended channel rules
+===================================================================
+
+The thirteenth pass lays out the RTL at fbfcb19: the receiver and host-link repairs of the twelfth pass and the
+mended match and restart rules of the channel bank (specification, section "RTL freeze", last entry), with the
+flow of the twelfth pass (f4020e3 and before). It is one ``make signoff NUM_CORES=8`` of fbfcb19 in a fresh clone
+with an empty build folder, started on 2026-12-27 at 06:36. The commits after fbfcb19 change the bench and the
+records only, not the RTL, constraints or flow.
+
+Synthesis
+---------
+
+The RTL synthesizes to 45,632 cells, 34,445 of them logic cells (buffers, ties and pads aside), against 45,608
+and 34,457 for the twelfth pass's RTL. The same synthesis of the same RTL with NUM_CHANNELS set to 9 and to 8 in
+scratch copies gave 33,388 and 31,934 logic cells.
+
+Timing by stage
+---------------
+
+Flow's own figures, slow corner unless stated, ns::
+
+    stage                                   setup WNS   hold WNS (slow / fast)
+    tree stage, before its repair             -0.560        --
+    tree stage, after its repair              +0.093        --
+    global route, before any repair           -0.716    +0.016 / -0.125
+
+The tree stage's worst endpoint before repair was the bank's new nearest-match register
+(``u_core.u_channel_bank.near_rank``); the twelfth pass had -1.014 ns there, on the refiner.
+
+RTL checks of the head
+----------------------
+
+``signoff run signoff/brx_chip.toml --only design,bench,coverage,mutants`` in a fresh clone of 0c95c6e (the RTL of
+fbfcb19 with both new bench scenes) passed all four checks. The bench passed its 16 items. Coverage was 99.27%
+of lines (2,181 of 2,197) and 98.82% of branches (1,005 of 1,017). The mutant bars gave 26 of 30 in general and
+18 of 20 in control, with the same six survivors as before the mend (14, 15, 28, 30, 100 and 101, listed in the
+README). The eleven bench runs also passed on a Verilator build of fbfcb19's RTL and bench, and the two new
+scenes failed on builds of the RTL before the mend (displace_older: the burst reported twice, from channels 1
+and 7; lone_flanked: the burst not reported).
