@@ -246,7 +246,7 @@ reason, and each names the test or run that covers it. A finding whose cover has
      - serious
      - HEADER_LEN 14, INTEG_LEN 2, THRESHOLD 0xFF, every channel held by ten bursts in their headers, a burst at 20 LSB over noise of 5 LSB whose detections (50, bin 1) wait together with PEAK 0x9C, 0x9D, 0x9A and 0xA8. The younger 0x9D takes the next channel that frees; 0x9C, 512 samples older, matches no channel because the match looked only forward from the channel's detection, takes the following channel, and the burst is reported twice. A displacement by a younger detection does the same.
      - A candidate matches a channel when it was found before the channel's detection or within HEADER_LEN periods after it, decided on the two ages at the scan. A channel's fields are aged out in every state, so the ages never wrap.
-     - bench scene displace_older, the route through a displacement (fails before the change, passes after); the route through candidates waiting together has no scene
+     - bench scenes requeue_older (detections waiting together, the younger served first) and displace_older (a displacement); both fail before the change and pass after
    * - R46
      - serious
      - NUM_CHANNELS 16, reset values but PAYLOAD_LEN 24, noise of 4 LSB, a lone burst at 24 LSB and +31.77 kHz: (105, bin 2, 0x68) starts a channel, the peak (107, bin 1, 0xBC) is 40 samples old and goes back to the list, (109, bin 2, 0x69) matches no channel and starts another, and the peak, matching both, is discarded. The burst is lost.

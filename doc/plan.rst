@@ -986,6 +986,7 @@ Changes after the freeze, each with its reason:
   that an older candidate, or one coming back from the list late, could restart a channel just after the
   reversal's boundary, and that a strong burst's sidelobe nearer to a weaker burst's channel would take it. The
   ages replace the 8-bit difference of the two times, which wrapped for a channel whose detection was more than
-  8,192 samples old, since only a free channel's fields were aged out. The bench scenes displace_older (a burst
-  reported twice after a displacement) and lone_flanked (the peak between two weaker detections) fail before the
-  change and pass after it.
+  8,192 samples old, since only a free channel's fields were aged out. The bench scenes requeue_older and
+  displace_older (a burst reported twice after its waiting detections were served youngest first, and after a
+  displacement) and lone_flanked (the peak between two weaker detections) fail before the change and pass after
+  it.

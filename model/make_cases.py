@@ -526,6 +526,8 @@ def story_order(scene, detections):
     bursts and could replace either."""
     if scene.lone == "older":
         return older_order(scene, detections)
+    if scene.lone == "requeue":
+        return requeue_order(scene, detections)
     events = allocation_story(scene, detections)
     restarts = [event for event in events if event[0] == "replace"]
     if scene.lone == "late":
@@ -612,6 +614,49 @@ DISPLACE_MARGIN = 60
 FREE_MARGIN = 200
 
 
+def requeue_order(scene, detections):
+    """requeue: every burst but the last holds a channel, and the last one's partial first detection and its
+    next one wait together, since neither is four times any channel in its header. No channel frees before
+    both are decided, one frees before the third, and another frees for the older one while it is live and
+    well before the reversal. The burst's later detections cannot restart the channel of the second."""
+    strong = scene.bursts[-1]
+    mine = [entry for entry in detections if belongs(strong, entry[1], strong.beam)]
+    if len(mine) < 3 or mine[0][1] >= strong.arrival + 512 or mine[1][1] != mine[0][1] + 512:
+        return None
+    peaks = [model.peak_byte(sums[bin_index]) for _, _, bin_index, sums in mine]
+    first, second, third = [entry[1] for entry in mine[:3]]
+    events = allocation_story(scene, [entry for entry in detections if not belongs(strong, entry[1], entry[0])])
+    starts = [event for event in events if event[0] == "start"]
+    if len(starts) != len(scene.bursts) - 1 or any(event[7] is None for event in events):
+        return None
+    if sorted(event[7] for event in starts if event[1] < first) != list(range(len(scene.bursts) - 1)):
+        return None
+
+    # Weakest channel in its header when each waiting detection is decided
+    weakest = []
+    for sample in (first, second):
+        in_header = []
+        for _, decided, _, _, peak, _, number, owner in events:
+            reversal = scene.bursts[owner].arrival + 256 * (scene.header_len - 1)
+            if number is not None and decided <= sample < reversal + REVERSAL_FOUND:
+                in_header.append(peak)
+        weakest.append(min(in_header) if in_header else 0x100)
+    if peaks[0] >= weakest[0] + 0x20 or peaks[1] >= weakest[1] + 0x20:
+        return None
+    if peaks[0] >= peaks[1] or any(peak >= peaks[1] + 0x10 for peak in peaks[2:]):
+        return None
+
+    reversal = strong.arrival + 256 * (scene.header_len - 1)
+    releases = sorted(burst.last_sample() for burst in scene.bursts[:-1])
+    if releases[0] < second + DISPLACE_MARGIN or releases[0] + DISPLACE_MARGIN > third:
+        return None
+    if releases[1] + FREE_MARGIN > reversal or releases[1] + FREE_MARGIN > first + 256 * (scene.header_len - 1):
+        return None
+    scene.final_peaks.setdefault(len(scene.bursts) - 1, set()).add(peaks[1])
+    return "%02X at %d and %02X at %d wait, channels free from %d" % (peaks[0], first, peaks[1], second,
+                                                                      releases[0])
+
+
 # Channels that the first bursts of the busy scene hold, and samples from the latest start to the end of the
 # shortest of them
 HELD_CHANNELS = 6
@@ -651,7 +696,7 @@ def verify_lone(scene, beams):
     for scale in (0.9, 1.0, 1.1):
         detections = lone_detections(scene, beams, scale)
         counts.append(len(detections))
-        order = story_order if scene.lone in ("late", "replace", "between", "busy", "older") else lone_order
+        order = story_order if scene.lone in ("late", "replace", "between", "busy", "older", "requeue") else lone_order
         if order(scene, detections) is None:
             problems.append("no %s order with the first floor scaled by %.1f" % (scene.lone, scale))
     if scene.first_floor_guard and len(set(counts)) > 1:
@@ -1159,6 +1204,41 @@ def displace_older(attempt):
     return scene, {8: finished, 11: len(scene.bursts) - 1}
 
 
+REQUEUE_AMPLITUDE = 11.0
+
+# Which waiting detection reaches the first freed channel rests on the list's round robin and on the decoder's
+# releases, which the model does not follow. The first scene from this seed that passes the model shows the
+# younger one first on the bench.
+REQUEUE_SEED = 5301
+
+
+def requeue_older(attempt):
+    # Ten bursts from the first integration hold channels 0 to 9 through their headers. A stronger burst on
+    # beam 1, late in its integration, is first found on one period of it and again a full integration
+    # later. Neither detection can displace a channel, so both wait in the list until the first bursts end.
+    seed = REQUEUE_SEED + attempt
+    generator = np.random.default_rng(seed)
+    scene = Scene("requeue_older", 0, 5.0, seed, header_len=8, payload_len=24, threshold=0x80)
+    scene.lone = "requeue"
+    scene.agc_release = None
+
+    def near_bin():
+        return bin_centre(generator) + generator.uniform(-2000, 2000)
+
+    strong_phase = int(generator.integers(170, 230))
+    for beam, count in ((0, 5), (1, 5)):
+        choices = [phase for phase in range(8, 160, 4) if beam == 0 or abs(phase - strong_phase) > 8]
+        for phase in np.sort(generator.choice(choices, count, replace=False)):
+            scene.bursts.append(Burst(beam, phase + 1 + generator.integers(0, 16) / 16.0, HOLD_AMPLITUDE, near_bin(),
+                                      generator.uniform(0, 360), 24, 8, CODE_A, 1, seed=seed + 10 * beam + int(phase)))
+    scene.bursts.append(Burst(1, 1024 + strong_phase + 1 + generator.integers(0, 16) / 16.0, REQUEUE_AMPLITUDE,
+                              near_bin(), generator.uniform(0, 360), 24, 8, CODE_A, 1, must_decode=True, seed=seed + 2))
+    finished = max(burst.last_sample() for burst in scene.bursts) + 300
+    scene.sample_count = finished + 100
+    scene.schedule = scene.regular_schedule()
+    return scene, {8: finished, 11: len(scene.bursts) - 1}
+
+
 def main():
     only = sys.argv[1:]
     makers = [long_burst, acquisition, config, mbist_traffic, reset_host, noise, doppler_edge, reset_offer]
@@ -1170,7 +1250,7 @@ def main():
                lone("pair_between", "between", 5.0, 10.0, None, 24, 1082, 1, guard=False, release=None,
                     seed_base=1985, pair=2.5),
                lone("replace_once", "replace", 5.0, 16.0, None, 24, 1082, 1, threshold=0x80, release=None,
-                    seed_base=1715), replace_busy, displace_older]
+                    seed_base=1715), replace_busy, displace_older, requeue_older]
     makers += [workload(channels) for channels in range(8, 17)]
     makers += [crowd(channels) for channels in range(8, 17)]
     for make in makers:

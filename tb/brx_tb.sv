@@ -1038,6 +1038,7 @@ module brx_tb;
       "replace_once":  test_lone("replace_once");
       "replace_busy":  test_lone("replace_busy");
       "displace_older": test_lone("displace_older");
+      "requeue_older": test_lone("requeue_older");
       "reset_offer":   test_reset_offer();
       "reset_write":   test_reset_write();
       default: begin
