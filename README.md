@@ -146,9 +146,9 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   its reversal and are reported with a failed CRC, two or three per lone strong burst in the bench; while every
   channel is held the bank requeues a candidate about every six slots, and a strong candidate behind many waiting
   ones can expire; a channel on a wrong bin that takes the boundary after a stronger detection for its reversal
-  makes the bank merge that detection, which no run shows; a detection that restarts a channel after its channel's burst left its header
-  is merged whichever of the two is older, so a noise detection beside a lone burst's peak that takes a channel
-  and leaves its header while the peak waits loses that burst (R49, open); a stronger burst on the same beam
+  makes the bank merge that detection, which no run shows; a stronger detection that comes back from the list after a channel at its place
+  has left its header is merged, whichever of the two is older, so a noise detection beside a lone burst's peak
+  that takes a channel and leaves its header while the peak waits loses that burst (R49, open); a stronger burst on the same beam
   that overlaps the header of a weaker one can make the weaker one's channel miss its reversal, seen in two of
   eleven candidate scenes while choosing requeue_older, which the interface allows for overlapping bursts; the
   stale-byte race of a host reset (R39) is covered
