@@ -265,6 +265,22 @@ four-state: $(FINAL).v
 scan-shift: $(FINAL).v $(RESULTS)/scan_chains.tsv
 	scripts/scan_shift.sh $(FINAL).v $(RESULTS)/scan_chains.tsv
 
+# Board timing at the pins for the integration notes, one corner a session on sign-off's
+# extraction of that corner. It reports figures and sets no limit, so it is not one of the
+# own checks.
+PORT_ODB ?= $(FINAL).odb
+PORT_SPEF_DIR ?= build/signoff_full/parasitics
+PORT_OUT ?= build/own
+PORT_CORNERS = slow typ fast
+PORT_SPEF_slow = slow_1p08V_125C
+PORT_SPEF_typ = typ_1p20V_25C
+PORT_SPEF_fast = fast_1p32V_m40C
+.PHONY: port-timing
+port-timing: $(PORT_ODB)
+	@status=0; $(foreach corner,$(PORT_CORNERS),PORT_CORNER=$(corner) PORT_ODB=$(PORT_ODB) \
+	  PORT_SPEF=$(PORT_SPEF_DIR)/$(PORT_SPEF_$(corner)).spef PORT_OUT=$(PORT_OUT) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads 2 scripts/port_timing.tcl || status=1;) exit $$status
+
 # Files that the finishing and placement stages write beside their databases
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
 	@test -f $@
