@@ -150,7 +150,9 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   has left its header is merged, whichever of the two is older, so a noise detection beside a lone burst's peak
   that takes a channel and leaves its header while the peak waits loses that burst (R49, open); a stronger burst on the same beam
   that overlaps the header of a weaker one can make the weaker one's channel miss its reversal, seen in two of
-  eleven candidate scenes while choosing requeue_older, which the interface allows for overlapping bursts; the
+  eleven candidate scenes while choosing requeue_older, which the interface allows for overlapping bursts; the clock-path transition and IR scripts read the kit's
+  standard-cell Liberty (release 0.1.4), while sign-off and `scripts/port_timing.tcl` read the flow platform's copy
+  (0.1.3), whose pin capacitances differ, so their figures may differ slightly from sign-off's (not measured); the
   stale-byte race of a host reset (R39) is covered
   only by a simulation of the byte FIFO and parser outside the bench; the interface's signal-to-noise figure for
   a passing CRC (4.6 dB a sample, about one burst in 2,000 failing) and its accuracy off the peak (24 and 256)
@@ -173,6 +175,7 @@ off; the project's own scripts cover only what that command does not measure.
     make gds                # the whole flow to the GDS with seal ring and fill
     make signoff            # the flow, the sign-off command in every mode (recorded), then the own scripts
     make own-checks         # IR and current density, clock-path slew, scan shift, four-state, layers, BIST
+    make port-timing        # board timing at the pins, one corner a session, for the integration notes
     make views              # hand-off views from the final database, each read back
     make package            # GDS, pad map, power and supply currents, IR maps for the package team
     make readme-picture     # runs/layout.png from the final database
