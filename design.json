@@ -87,7 +87,7 @@
       "+test=noise",
       "+test=doppler_edge",
       "+test=lone_sidelobe+lone_neighbour+lone_partial+lone_flanked",
-      "+test=late_replace+pair_between+replace_once+replace_busy+displace_older+requeue_older"
+      "+test=late_replace+pair_between+replace_once+replace_busy+displace_older+requeue_older+restart_window"
     ]
   },
   "spec": "doc/plan.rst",

@@ -256,7 +256,7 @@ reason, and each names the test or run that covers it. A finding whose cover has
      - serious
      - A restart at any age from 96 samples: an older candidate, or one that comes back from the list late (a later detection, weaker after the AGC raised its step, took the channel), restarts the channel just after its reversal's boundary, and the new channel never sees it.
      - A restart happens only while the candidate's age modulo 256 lies between 96 and 176 samples, by when the old channel has judged the boundary and the new one still has a whole segment before the next; at other ages the candidate goes back to the list.
-     - bench runs late_replace, replace_once and replace_busy (restarts inside the window); no scene restarts from an older candidate at a late age
+     - bench scene restart_window, a stronger detection scanned 37 samples after the reversal's boundary behind some fifty noise detections (fails before the change, passes after); late_replace, replace_once and replace_busy restart inside the window
    * - R48
      - minor
      - A strong burst's sidelobe (42, bin 2, 0x94) nearer to a weaker burst's channel (43, bin 1, 0x80) than to its own (40, bin 1, 0xE8) restarts the weaker burst's channel, which the old rule 2 kept.

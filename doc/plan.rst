@@ -989,4 +989,5 @@ Changes after the freeze, each with its reason:
   8,192 samples old, since only a free channel's fields were aged out. The bench scenes requeue_older and
   displace_older (a burst reported twice after its waiting detections were served youngest first, and after a
   displacement) and lone_flanked (the peak between two weaker detections) fail before the change and pass after
-  it.
+  it, as does restart_window (a stronger detection that comes back from the list just after the reversal's
+  boundary).

@@ -113,6 +113,7 @@ class Scene:
         self.first_floor_guard = True
         self.final_peaks = {}
         self.restarting = []
+        self.zero_tail = 0
 
     def regular_schedule(self):
         # The defaults (two periods) hold until the start-up settings apply at sample 512
@@ -352,10 +353,12 @@ def lone_detections(scene, beams, first_floor_scale):
     """
     found = []
     for beam, pins in enumerate(beams):
+        # The bench drives zeros after the case's samples, and zero_tail of them are searched too
+        pins = [np.concatenate([part, np.zeros(scene.zero_tail, dtype=part.dtype)]) for part in pins]
         powers = model.matched_filter_powers(requantized(scene, pins), CODE_A, cleared=1 + 1j)
         floor = None
         for start, length in scene.schedule:
-            if start + 256 * length > scene.sample_count:
+            if start + 256 * length > scene.sample_count + scene.zero_tail:
                 break
             sums = model.noncoherent_sums(powers, start, length)
             if floor is not None:
@@ -528,6 +531,8 @@ def story_order(scene, detections):
         return older_order(scene, detections)
     if scene.lone == "requeue":
         return requeue_order(scene, detections)
+    if scene.lone == "window":
+        return window_order(scene, detections)
     events = allocation_story(scene, detections)
     restarts = [event for event in events if event[0] == "replace"]
     if scene.lone == "late":
@@ -688,6 +693,45 @@ def busy_order(scene, events):
         ", ".join(str(index) for index in peaks), ", ".join("%02X" % peak for peak in peaks.values()))
 
 
+# Detections of both beams in the 1,024 samples before the stronger detection, and the channels of the scene
+WAITING_DETECTIONS = (72, 90)
+WINDOW_CHANNELS = 10
+
+
+def window_order(scene, detections):
+    """window: the channel starts from the partial first integration, and the next detection, twice as strong in
+    another cell, ends the period before the inverted one. Its report must carry the first PEAK, since it waits
+    in the list behind the noise detections until the channel has judged the reversal.
+    """
+    burst = scene.bursts[0]
+    mine = [entry for entry in detections if belongs(burst, entry[1], burst.beam)]
+    if len(mine) < 2:
+        return None
+    first, strong = mine[:2]
+    reversal = burst.arrival + 256 * (scene.header_len - 1)
+
+    def peak(entry):
+        return model.peak_byte(entry[3][entry[2]])
+
+    if first[1] > burst.arrival + 256 or strong[1] != first[1] + 512 or abs(strong[1] + 257 - reversal) > 1:
+        return None
+    if (first[1] % 256, first[2]) == (strong[1] % 256, strong[2]) or peak(strong) < peak(first) + 0x10:
+        return None
+    # The first detection displaces the weakest channel if none is free, and no other detection can displace it
+    others = [entry for entry in detections if not belongs(burst, entry[1], burst.beam)]
+    held = sorted([peak(entry) for entry in others if first[1] - 1024 <= entry[1] < first[1]], reverse=True)
+    if len(held) >= WINDOW_CHANNELS and peak(first) < held[WINDOW_CHANNELS - 1] + 0x20:
+        return None
+    if any(peak(entry) >= peak(first) + 0x20 for entry in others if entry[1] < strong[1] + 512):
+        return None
+    waiting = len([entry for entry in detections if strong[1] - 1024 <= entry[1] < strong[1]])
+    if not WAITING_DETECTIONS[0] <= waiting <= WAITING_DETECTIONS[1]:
+        return None
+    scene.final_peaks.setdefault(0, set()).add(peak(first))
+    return "%02X at %d, %02X at %d, %d detections in the 1,024 samples before" % (
+        peak(first), first[1], peak(strong), strong[1], waiting)
+
+
 def verify_lone(scene, beams):
     """The lone burst's detections must show the scene's order for a first floor 10% either side."""
     problems = []
@@ -696,7 +740,7 @@ def verify_lone(scene, beams):
     for scale in (0.9, 1.0, 1.1):
         detections = lone_detections(scene, beams, scale)
         counts.append(len(detections))
-        order = story_order if scene.lone in ("late", "replace", "between", "busy", "older", "requeue") else lone_order
+        order = story_order if scene.lone in ("late", "replace", "between", "busy", "older", "requeue", "window") else lone_order
         if order(scene, detections) is None:
             problems.append("no %s order with the first floor scaled by %.1f" % (scene.lone, scale))
     if scene.first_floor_guard and len(set(counts)) > 1:
@@ -1239,6 +1283,29 @@ def requeue_older(attempt):
     return scene, {8: finished, 11: len(scene.bursts) - 1}
 
 
+def restart_window(attempt):
+    # One burst on beam 0 over noise at THRESHOLD 0x36, about three times the floor, which gives some fifty
+    # detections an integration on the two beams. Its channel starts from the partial first integration and
+    # the next integration, twice as strong in another cell, ends the period before the inverted one. Every
+    # channel is held by then, so the noise detections wait in the list ahead of it.
+    seed = 5011 + attempt
+    generator = np.random.default_rng(seed)
+    scene = Scene("restart_window", 0, 5.0, seed, header_len=5, payload_len=24, threshold=0x36)
+    scene.lone = "window"
+    scene.agc_release = None
+    arrival = 1537 + int(generator.integers(4, 24)) + generator.integers(0, 16) / 16.0
+    doppler = float(generator.choice([-0.5, 0.5])) * model.BIN_SPACING_HZ + generator.uniform(-2000, 2000)
+    scene.bursts.append(Burst(0, arrival, 9.0, doppler, generator.uniform(0, 360), 24, 5, CODE_A, 1,
+                              must_decode=True, seed=seed))
+    finished = scene.bursts[0].last_sample() + 300
+    scene.sample_count = finished + 100
+    # At this threshold the integrations over the end of the case still give detections
+    scene.zero_tail = 1024
+    last = scene.sample_count + scene.zero_tail - 512
+    scene.schedule = [(0, 2)] + [(start, 2) for start in range(SETTINGS_SAMPLE, last + 1, 512)]
+    return scene, {8: finished, 11: WINDOW_CHANNELS}
+
+
 def main():
     only = sys.argv[1:]
     makers = [long_burst, acquisition, config, mbist_traffic, reset_host, noise, doppler_edge, reset_offer]
@@ -1250,7 +1317,7 @@ def main():
                lone("pair_between", "between", 5.0, 10.0, None, 24, 1082, 1, guard=False, release=None,
                     seed_base=1985, pair=2.5),
                lone("replace_once", "replace", 5.0, 16.0, None, 24, 1082, 1, threshold=0x80, release=None,
-                    seed_base=1715), replace_busy, displace_older, requeue_older]
+                    seed_base=1715), replace_busy, displace_older, requeue_older, restart_window]
     makers += [workload(channels) for channels in range(8, 17)]
     makers += [crowd(channels) for channels in range(8, 17)]
     for make in makers:

@@ -1039,6 +1039,7 @@ module brx_tb;
       "replace_busy":  test_lone("replace_busy");
       "displace_older": test_lone("displace_older");
       "requeue_older": test_lone("requeue_older");
+      "restart_window": test_lone("restart_window");
       "reset_offer":   test_reset_offer();
       "reset_write":   test_reset_write();
       default: begin

@@ -27,7 +27,7 @@ else
   runs="test=workload test=long_burst test=acquisition+config+crowd test=mbist+mbist_traffic
 test=host_link+read_snapshot test=reset_core+reset_both,seed=1 test=reset_host+reset_offer+reset_write test=noise
 test=doppler_edge test=lone_sidelobe+lone_neighbour+lone_partial+lone_flanked
-test=late_replace+pair_between+replace_once+replace_busy+displace_older+requeue_older"
+test=late_replace+pair_between+replace_once+replace_busy+displace_older+requeue_older+restart_window"
 fi
 
 status=0
