@@ -323,39 +323,64 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "ECO: $macro_buffers macro outputs buffered"
 
-# MACRO INPUTS
-# repair_design counts a net into an SRAM input as repaired and leaves it as it is when its
-# driver is a hold delay cell, which has one drive strength: on the eleventh pass a
-# sg13g2_dlygate4sd3_1 drove 246 um into u_surv's A_ADDR[2] at 0.634 ns against 0.595 ns. Such a
-# net gets a buffer beside its driver, which then drives the long wire.
-set input_buffers 0
-report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_3_eco_slew.rpt
-set report [open $::env(REPORTS_DIR)/5_3_eco_slew.rpt]
-foreach line [split [read $report] "\n"] {
-  set pin_name [lindex $line 0]
-  if {![string match */* $pin_name]} {
-    continue
+# WEAK DRIVERS
+# repair_design counts some nets as repaired and leaves them as they are when it can neither
+# size their driver nor rebuffer a routed net: on the eleventh pass a sg13g2_dlygate4sd3_1, which
+# has one drive strength, drove 246 um into u_surv's A_ADDR[2] at 0.634 ns against 0.595 ns, and on
+# the twelfth a sg13g2_nand3_1 in the host link's reset logic drove 500 um at 3.3 ns against 2.5 ns.
+# A net whose load or driver is still over its slew or capacitance limit gets a buffer beside its
+# driver, which then drives the long wire. The check runs with test_mode free, since a net that is
+# constant in function (the reset and clock selects of scan test) is judged by sign-off in the test
+# modes, as a 327 fF net into the reset logic was on the twelfth pass. Board-facing pad pins are
+# judged on their own terms and are left out.
+proc weak_driver {pin_name} {
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+    return ""
   }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} {
-    continue
+  if {[string match "PAD*" [[[$iterm getInst] getMaster] getType]]} {
+    return ""
   }
-  set driver ""
   foreach net_iterm [[$iterm getNet] getITerms] {
     if {[$net_iterm isOutputSignal]} {
-      set driver [$net_iterm getInst]
+      set master [[$net_iterm getInst] getMaster]
+      if {[$master isBlock] || [string match "PAD*" [$master getType]]} {
+        return ""
+      }
+      return $net_iterm
     }
   }
-  if {$driver eq "" || [[$driver getMaster] isBlock]} {
-    continue
-  }
-  lassign [$driver getLocation] x y
-  insert_buffer -buffer_cell $macro_output_buffer -net [get_nets -of_objects [get_pins $pin_name]] \
-    -location [list [microns $x] [microns $y]] -buffer_name macro_input_buffer_$input_buffers
-  incr input_buffers
+  return ""
 }
-close $report
-puts "ECO: $input_buffers macro inputs buffered"
+
+unset_case_analysis [get_ports test_mode]
+set weak_nets [dict create]
+foreach check {max_slew max_capacitance} {
+  report_check_types -$check -violators > $::env(REPORTS_DIR)/5_3_eco_$check.rpt
+  set report [open $::env(REPORTS_DIR)/5_3_eco_$check.rpt]
+  foreach line [split [read $report] "\n"] {
+    set pin_name [lindex $line 0]
+    if {![string match */* $pin_name]} {
+      continue
+    }
+    set driver [weak_driver $pin_name]
+    if {$driver ne "" && ![dict exists $weak_nets [[$driver getNet] getName]]} {
+      dict set weak_nets [[$driver getNet] getName] [list $driver $pin_name]
+    }
+  }
+  close $report
+}
+set_case_analysis 0 [get_ports test_mode]
+set weak_buffers 0
+dict for {net_name entry} $weak_nets {
+  lassign $entry driver pin_name
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -buffer_cell $macro_output_buffer -net [get_nets -of_objects [get_pins $pin_name]] \
+    -location [list [microns $x] [microns $y]] -buffer_name weak_driver_buffer_$weak_buffers
+  puts "ECO: $net_name from [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) buffered beside its driver"
+  incr weak_buffers
+}
+puts "ECO: $weak_buffers nets over their slew or capacitance limit buffered"
 
 # The buffers above can cost setup again.
 repair_timing -setup {*}$setup_options

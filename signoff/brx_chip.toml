@@ -125,8 +125,8 @@ reason = "the board releases core_rst_n 5 to 60 ns after an smp_clk edge, so tha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_sample_fifo.write_gray", "u_core.u_sample_fifo.u_write_sync.d", "u_core.u_sample_fifo.read_gray", "u_core.u_sample_fifo.read_binary", "u_core.u_host_rx.write_gray", "u_core.u_host_rx.read_gray", "u_core.u_host_rx.read_bin", "u_core.u_report_fifo.write_gray", "u_core.u_report_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers into two-stage synchronizers (sample FIFO smp_clk to core_clk, inbound byte FIFO host_clk to core_clk, report FIFO core_clk to host_clk, and each read pointer back); synthesis shares a pointer's top bit between its binary and Gray forms"
+from = ["u_core.u_sample_fifo.write_gray", "u_core.u_sample_fifo.u_write_sync.d", "u_core.u_sample_fifo.read_gray", "u_core.u_sample_fifo.read_binary", "u_core.u_host_rx.write_gray", "u_core.u_host_rx.u_write_sync.d", "u_core.u_host_rx.read_gray", "u_core.u_host_rx.read_bin", "u_core.u_report_fifo.write_gray", "u_core.u_report_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers into two-stage synchronizers (sample FIFO smp_clk to core_clk, inbound byte FIFO host_clk to core_clk, report FIFO core_clk to host_clk, and each read pointer back); synthesis shares a pointer's top bit between its binary and Gray forms, and may name a Gray pointer's register after the synchronizer input that it drives"
 
 [[crossing]]
 scheme = "synchroniser"
