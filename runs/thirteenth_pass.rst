@@ -30,10 +30,12 @@ The tree stage's worst endpoint before repair was the bank's new nearest-match r
 RTL checks of the head
 ----------------------
 
-``signoff run signoff/brx_chip.toml --only design,bench,coverage,mutants`` in a fresh clone of 0c95c6e (the RTL of
-fbfcb19 with both new bench scenes) passed all four checks. The bench passed its 16 items. Coverage was 99.27%
-of lines (2,181 of 2,197) and 98.82% of branches (1,005 of 1,017). The mutant bars gave 26 of 30 in general and
-18 of 20 in control, with the same six survivors as before the mend (14, 15, 28, 30, 100 and 101, listed in the
-README). The eleven bench runs also passed on a Verilator build of fbfcb19's RTL and bench, and the two new
-scenes failed on builds of the RTL before the mend (displace_older: the burst reported twice, from channels 1
-and 7; lone_flanked: the burst not reported).
+``signoff run signoff/brx_chip.toml --only design,bench,coverage,mutants`` in a fresh clone of 89924b3 (the RTL of
+fbfcb19 with the four new bench scenes: displace_older, requeue_older, restart_window and lone_flanked) passed all
+four checks. The bench passed its 16 items, its eleven runs taking 34.5 s of simulation together. Coverage was
+99.27% of lines (2,181 of 2,197) and 98.92% of branches (1,006 of 1,017). The mutant bars gave 26 of 30 in
+general and 18 of 20 in control, with the same six survivors as before the mend (14, 15, 28, 30, 100 and 101,
+listed in the README). The same checks on 0c95c6e, with two of the scenes, gave the same figures but 98.82% of
+branches. Each new scene failed on a Verilator build of the RTL before the mend (a burst reported twice in
+displace_older and requeue_older, the burst not reported in restart_window and lone_flanked) and passed on the
+mended RTL.
