@@ -85,8 +85,62 @@ The rest of the stage then ran as in the eleventh pass. It saved the global rout
     twelfth pass, end of the stage        +0.100        +0.181            +0.067
 
 Design area 1,950,027 um2 (55% of the core, the tool's own measure). No antenna violation was left, and the same 33
-clock nets detour as at the first global route. Detailed routing began at 03:18 and was still running when this
-session ended, so the routed base, the ECO rounds and sign-off are still to come.
+clock nets detour as at the first global route. Detailed routing began at 03:18; that session's end stopped it.
+
+Routing, ECO rounds and sign-off
+--------------------------------
+
+The next session went on with ``make signoff NUM_CORES=8`` in the same build from 05:38 on 2026-12-27, with the
+clone pulled to 14308a7, which changes records only. The stages are stamped by content, so the run began at
+detailed routing. Detailed routing ended with no violation. By then the RTL had been mended again (the channel
+bank's match and restart rules, thirteenth pass), so this pass serves as a check of the flow's later stages on
+the RTL before that mend.
+
+Each ECO round reads sign-off's extraction of the round before (ns, slow; hold at slow and fast)::
+
+    round   before: setup   hold          after the clock edits: setup   hold
+    eco     -0.323          0.096 0.019   -0.145                          0.036 -0.030
+    eco2    +0.004          0.286 0.095   +0.098                          0.286 0.095
+    eco3    +0.161          0.286 0.102   +0.161                          0.286 0.102
+
+The first round isolated 17 of 18 slow register clock pins and delayed 72 registers with 137 skew buffers, the
+second delayed 3, and the third put repeaters on eight detoured clock nets. Sign-off of eco3 (``make signoff``'s
+recorded run) gave ``SIGNOFF FAIL``, 25 checks passed and three failed::
+
+    PASS  slack        84 of 84 items passed
+    FAIL  crossings    16 of 18 items passed
+    FAIL  electrical   31 of 37 items passed
+    FAIL  clocks       24 of 26 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          26 of 26 items passed
+
+Setup is +0.162 ns (func and bist, slow) and hold +0.072 ns (fast). Core power is 45.97 mW of 79.05 mW, logic cells
+34,448, DRC and router violations 0. The eleventh pass's two misses did not recur: no SRAM pin is over its limit,
+and no scan chain leaves a synchronizer's first stage.
+
+- crossings: u_core.u_host_rx.u_write_sync.d[1] (host_clk) to u_write_sync.stage1[1] (core_clk) has no entry. Since
+  the byte FIFO's write pointer is held in Gray code alone, synthesis names one of its registers after the
+  synchronizer input that it drives. Fix (bac9a97): the sign-off configuration lists that name with the FIFO
+  pointers.
+- electrical: nine pins at 3.05 to 3.33 ns against 2.51 ns at slow in every mode, and 327 fF against 300 fF on
+  ``_60029_/Y`` in the shift and capture modes. Both nets are in the host link's new reset logic: a sg13g2_nand3_1
+  drives 500 um into the o21ai cells that form link_rst_n and host_side_rst_n, and a sg13g2_nand2_1 net that is
+  constant in function feeds four of them. Every ECO round listed the slew in its own report, and repair_design left
+  it, since it can neither size those cells up nor rebuffer a routed net. Fix (bac9a97): the ECO buffers any net
+  still over its slew or capacitance limit beside its standard-cell driver, judged with test_mode free. Run on this
+  pass's second-round database with its sign-off SPEF, the step picks exactly these two nets.
+- clocks: port skew in the shift and capture modes at slow, 1.517 ns against 1.5 ns (3% of the 50 ns shift
+  period), at u_core.u_switch_reset_sync.hold2 (4.026 ns against a mean of 2.510 ns); seven registers are over. In
+  scan test the host side's registers are clocked from core_clk through u_core.u_host_clock.u_test_mux. They
+  reach 3.93 to 4.03 ns here against 3.60 to 3.63 ns on the eleventh pass (mean 2.508 ns there). The route from
+  the core clock to that multiplexer is 1,409 um here against 1,174 um there, each with the third round's repeater,
+  and the first round's buffers at slow clock pins add about 0.09 ns to the registers it isolated. A sibling
+  buffer beside the leaf buffer, which would add no stage, was tried on the routed base: every leaf buffer's input
+  net here already drives eight loads, the Liberty's fanout limit, so it never applied and was not kept. No fix is
+  in the tree yet.
+
+The own checks ran after sign-off in the same make (see below).
+
 
 Other checks on the RTL of this pass
 ------------------------------------
@@ -96,6 +150,3 @@ Other checks on the RTL of this pass
   from all ones (``+verilator+rand+reset+1``), on the RTL of 54f59b3, which this pass lays out.
 - Sign-off's design, bench, coverage and mutant checks on the RTL with the bench scene ``replace_busy`` (21dbfa4):
   all pass, mutants 26 of 30 and 18 of 20, lines 99.27%, branches 98.81%.
-
-Not done in this session: the routed base's timing through sign-off's extraction, the ECO rounds, sign-off, the
-own checks and every figure that depends on them.

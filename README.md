@@ -76,9 +76,8 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   967d4bf, `runs/eleventh_pass.rst`), gave `SIGNOFF FAIL` with 26 checks passed and two failed: an SRAM address
   pin at 0.634 ns against its 0.595 ns transition limit, and a scan chain leaving the host reset synchronizer's
   first stage for a lockup latch. On that layout the core's power is 45.30 mW (`runs/power_1_2.rst`), setup
-  +0.182 ns and hold +0.101 ns. Both misses have fixes in the flow (7d928be, 520934f). `signoff/pending` is
-  empty, because the twelfth pass (below) is the run that judges them; a miss that stays goes back on the list
-  with its figure. The figures in the targets table are release 1.1's.
+  +0.182 ns and hold +0.101 ns. Both misses have fixes in the flow (7d928be, 520934f), and the twelfth pass
+  (below) did not repeat them. The figures in the targets table are release 1.1's.
 - In progress, receiver and host link repairs (specification, section "RTL freeze", last entries; review table
   R30 to R51): the side of a bin-2 detection, the choice of a burst's channel by its strongest detection
   (replacement, displacement and requeue), the host reset taken into the core domain through a synchronizer, a
@@ -88,8 +87,13 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   nearest, and a restart falls 96 to 176 samples after a boundary of the burst). The bench has a scene for each
   that fails on the RTL before the change (`tests/cases/README.rst`), and the reset-domain check (`make rdc`)
   names the old RTL's unsafe paths. The thirteenth pass lays out the RTL at the head (`runs/thirteenth_pass.rst`).
-  The twelfth pass (`runs/twelfth_pass.rst`), which laid out the RTL before the channel bank's mend, goes on in
-  its own build as a check of the flow's later stages.
+  The twelfth pass (`runs/twelfth_pass.rst`), which laid out the RTL before the channel bank's mend, went on in
+  its own build to sign-off as a check of the flow's later stages: `SIGNOFF FAIL`, 25 checks passed, with setup
+  +0.162 ns, hold +0.072 ns and a core power of 45.97 mW, and three failed. The eleventh pass's two misses did not
+  recur. Two of the new ones, a weak driver in the host link's reset logic (electrical) and the byte FIFO's Gray
+  pointer under a synthesized name (crossings), have fixes in the flow and the sign-off configuration (bac9a97).
+  The third, port skew in scan test 17 ps over 1.5 ns on the host side's registers, has none yet. All three stand
+  in `signoff/pending`.
 - Signed off: the sign-off command passes every check on the ninth pass's layout, among them setup, hold and the
   clock-pin slew in every mode and corner, electrical, crossings, DRC with the global densities, LVS, routing,
   antennas, IR, gate-level simulation, equivalence, coverage and the mutant bars; every own check passes on it.
