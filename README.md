@@ -103,8 +103,9 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   integration notes (`doc/integration.rst`); the flow from RTL to GDS with three ECO rounds on sign-off's
   extraction as the last stages of `make signoff` (`runs/eco_stage.rst`); the own clock-path transition limit,
   closed by the third round's repeaters on clock nets that detour round a macro row.
-- Open: the thirteenth pass's layout and its sign-off, which also judge the two misses of the eleventh pass and
-  give the repaired RTL its equivalence, crossings on the netlist and gate-level runs; release 1.2.
+- Open: the thirteenth pass's layout and its sign-off, which also judge the twelfth pass's three misses and give
+  the RTL at the head its equivalence, crossings on the netlist and gate-level runs; the README targets table, the
+  integration notes, views and package for that layout; release 1.2.
 - Open, cell count: the flow's synthesis of the RTL at the head gives 34,445 logic cells at NUM_CHANNELS = 10,
   33,388 at 9 and 31,934 at 8 (buffers, ties and pads aside, counted from `1_2_yosys.v` of `make synth` with the
   parameter changed in a scratch copy). The receiver repairs added about 1,400 cells, so the setting nearest
