@@ -132,9 +132,11 @@ and no scan chain leaves a synchronizer's first stage.
 - clocks: port skew in the shift and capture modes at slow, 1.517 ns against 1.5 ns (3% of the 50 ns shift
   period), at u_core.u_switch_reset_sync.hold2 (4.026 ns against a mean of 2.510 ns); seven registers are over. In
   scan test the host side's registers are clocked from core_clk through u_core.u_host_clock.u_test_mux. They
-  reach 3.93 to 4.03 ns here against 3.60 to 3.63 ns on the eleventh pass (mean 2.508 ns there). The route from
-  the core clock to that multiplexer is 1,409 um here against 1,174 um there, each with the third round's repeater,
-  and the first round's buffers at slow clock pins add about 0.09 ns to the registers it isolated. A sibling
+  reach 3.93 to 4.03 ns here against 3.60 to 3.63 ns on the eleventh pass (mean 2.508 ns there). The
+  multiplexer's core_clk input hangs on clock_slew_net_107, which the tree stage's slew repair left to a
+  sg13g2_buf_4 driving four loads over 1,036 um of routed wire (0.366 to 0.423 ns of slew at slow in the ECO
+  rounds, 0.392 ns after the third round's repeater on it), and the first round's buffers at slow clock pins add
+  about 0.09 ns to the registers it isolated. A sibling
   buffer beside the leaf buffer, which would add no stage, was tried on the routed base: every leaf buffer's input
   net here already drives eight loads, the Liberty's fanout limit, so it never applied and was not kept. No fix is
   in the tree yet.
