@@ -24,8 +24,26 @@ Flow's own figures, slow corner unless stated, ns::
     tree stage, after its repair              +0.093        --
     global route, before any repair           -0.716    +0.016 / -0.125
 
+    global route, after the setup repair      -0.211    -0.175 / -0.125
+    global route, end of the stage            -0.424    -0.113 / -0.065
+    routed base, sign-off's extraction        -0.171    -0.102 / -0.079
+
 The tree stage's worst endpoint before repair was the bank's new nearest-match register
-(``u_core.u_channel_bank.near_rank``); the twelfth pass had -1.014 ns there, on the refiner.
+(``u_core.u_channel_bank.near_rank``); the twelfth pass had -1.014 ns there, on the refiner. At global route the
+worst endpoint was ``u_core.u_ring0.read_done``. The stage's last step, a repair of slew, capacitance and setup
+after the hold and antenna repairs, reached -0.093 ns, and the legalization after it moved one cell by 181 um
+(the twelfth pass: 75 um), so that the stage ended at -0.424 ns with hold misses at both corners. The flow's
+extraction of the routed base was not read; sign-off's extraction of it, which the first ECO round reads, gives
+-0.171 ns against -0.323 ns for the twelfth pass.
+
+Detailed routing ended with no violation at 10:12. The clone was pulled to bac9a97 before the ECO stage began, so
+the ECO rounds run with the step that buffers nets over their slew or capacitance limit beside their driver, and
+sign-off lists the byte FIFO's Gray pointer under its synthesized name (``signoff/pending``). Those commits change
+no RTL and no earlier stage's sources, so a clean rebuild from bac9a97 repeats the stages before the ECO. In the
+first round that step buffered one net, ``_27714_`` from a sg13g2_nand3_1 in the host link's reset logic, and
+the round isolated 15 register clock pins, among them the host side's reset synchronizers again.
+
+The ECO rounds, sign-off and the own checks had not finished when this record was written.
 
 RTL checks of the head
 ----------------------
