@@ -141,7 +141,35 @@ and no scan chain leaves a synchronizer's first stage.
   net here already drives eight loads, the Liberty's fanout limit, so it never applied and was not kept. No fix is
   in the tree yet.
 
-The own checks ran after sign-off in the same make (see below).
+Own checks
+----------
+
+``make own-checks`` ran after sign-off in the same make, on eco3:
+
+=============================== ======================================== =====================================
+check                           twelfth pass                             eleventh pass
+=============================== ======================================== =====================================
+IR at 1.25 x, sustained         5.34 / 4.91 mV; FAIL: VDD rail by stacks  4.42 / 4.45 mV; rail by stacks 35.4 /
+                                74.6% (limit 70%), VSS 51.5%              37.7%
+IR at 1.25 x, BIST              2.47 / 3.15 mV, rail by stacks 14.9 /     pass
+                                20.5%, pass
+clock-path transition           FAIL at slow in every mode: 4 pins at     0.151 ns worst at slow
+                                0.231 to 0.233 ns (limit 0.230 ns)
+four-state, scan shift, layers  pass                                      pass
+memory BIST, final netlist      pass on all nine macros                   pass
+=============================== ======================================== =====================================
+
+- IR: the VDD rail at y = 952.56 um between the via stacks at x = 1,020 and 1,100 um carries 0.746 mA/um (stacks
+  of 0.275 and 0.135 mA). The row holds about fifty xor, xnor and nand cells of the matched filter's adder tree
+  and a leaf clock buffer, packed more densely than on the eleventh pass, whose worst rail segment was under half
+  this. The RTL of the matched filter did not change, so the placement makes the difference.
+- Clock-path transition: the four pins are the output of clock_slew_buf_107 (the sg13g2_buf_4 that also feeds the
+  host clock's test multiplexer, see clocks above) and three loads of it and of the third round's repeater,
+  among them the test multiplexer of the report FIFO's port-B clock.
+
+Neither has a fix in the tree. The weak clock-slew buffer is behind both the port-skew miss and this one, so a fix
+that gives that net a stronger driver at the tree stage or in the ECO is the next step. The IR hot spot depends on
+the placement of the next pass.
 
 
 Other checks on the RTL of this pass
