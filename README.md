@@ -96,7 +96,7 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   in `signoff/pending`. Two own checks failed there too: the clock-path transition at slow (four pins at 0.231 to
   0.233 ns against 0.230 ns, on the same weak sg13g2_buf_4 clock net that makes the port-skew miss) and the
   VDD rail current by via stacks in the sustained run (74.6% against 70%, a dense row of the matched filter's
-  adder cells). Four-state, scan shift, layers, BIST run and memory BIST passed.
+  adder cells). Four-state, scan shift, layers, the IR check of the BIST run and memory BIST passed.
 - Signed off: the sign-off command passes every check on the ninth pass's layout, among them setup, hold and the
   clock-pin slew in every mode and corner, electrical, crossings, DRC with the global densities, LVS, routing,
   antennas, IR, gate-level simulation, equivalence, coverage and the mutant bars; every own check passes on it.
