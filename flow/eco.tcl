@@ -88,6 +88,13 @@ proc eco_driver_buffer {master name x y driver_inst driver_pin net_name new_net_
     $net_name $new_net_name]
 }
 
+# A clock buffer given a stronger master, as the patch carries it
+set ::eco_resized [dict create]
+proc eco_resize {name master} {
+  replace_cell [get_cells $name] $master
+  dict set ::eco_resized $name [list eco_resize $name $master]
+}
+
 proc final_loads {net added} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -104,8 +111,8 @@ proc final_loads {net added} {
   return $loads
 }
 
-# Writes every buffer that is not in the starting point as a patch. Only added buffers can be
-# carried; a resized cell stops the stage.
+# Writes every buffer that is not in the starting point as a patch, and every clock buffer that
+# eco_resize gave a stronger master. Any other resized cell stops the stage.
 proc write_patch {file_name start what} {
   set block [ord::get_db_block]
   set added [dict create]
@@ -116,7 +123,8 @@ proc write_patch {file_name start what} {
         error "$what added $name, which is not a buffer"
       }
       dict set added $name [[[$inst findITerm X] getNet] getName]
-    } elseif {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName] && \
+              ![dict exists $::eco_resized $name]} {
       error "$what resized $name, which the patch cannot carry"
     }
   }
@@ -126,6 +134,11 @@ proc write_patch {file_name start what} {
   }
   set patch [open $file_name w]
   puts $patch "# Written by flow/eco.tcl: $what"
+  dict for {name line} $::eco_resized {
+    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] ne [lindex $line 2]} {
+      puts $patch $line
+    }
+  }
   set written [dict create]
   dict for {name line} $::eco_driver_side {
     if {[dict exists $added $name]} {

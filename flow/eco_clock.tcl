@@ -25,6 +25,7 @@ foreach {name value} {
   ECO_SINK_HOLD_ROOM 1.0
   ECO_CLOCK_SLEW_TARGET 0.2
   ECO_GATE_BUFFER sg13g2_buf_8
+  ECO_WEAK_CLOCK_BUFFERS {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
   ECO_SKEW_BUFFER sg13g2_buf_2
   ECO_SKEW_TARGET 0.2
   ECO_SKEW_KEEP 0.2
@@ -103,8 +104,13 @@ proc slow_clock_nets {target} {
 
 # A net behind a clock gate, multiplexer or pad gets a buffer beside its driver, which then
 # drives the long wire. The buffer takes the driver's net, so that the net keeps its extracted
-# wire, and the driver gets a short new net. A net behind a buffer gets a repeater only where it
-# detours round a macro row (DETOURS, below); otherwise it is left as it is: on the trial
+# wire, and the driver gets a short new net. A net behind a buffer gets a repeater where it
+# detours round a macro row (DETOURS, below). Otherwise a weak copy that the tree stage's slew
+# repair made of a leaf buffer (ECO_WEAK_CLOCK_BUFFERS, named clock_slew_buf_*) is given the master
+# of ECO_GATE_BUFFER, which adds no level: on the twelfth pass the tree stage's
+# copy of a leaf's sg13g2_buf_4 drove four loads, the host clock's test multiplexer among them,
+# over 1,036 um at 0.37 to 0.42 ns, which put the host side's registers over the port skew of
+# scan test and four pins over the clock-path limit. Any other is left as it is: on the trial
 # on the seventh pass's base, repeaters on such nets (each half of a net behind a copy of its
 # driver, as the tree stage does) put levels into the trunk of the core_clk tree, for example
 # half-way on the root net, and sign-off then read the decoder's gated registers 1.37 ns after
@@ -135,6 +141,13 @@ proc repair_clock_slew {name slew} {
     return
   }
   if {[repair_detour $net $driver $loads $slew]} {
+    return
+  }
+  set master [[$cell getMaster] getName]
+  if {$master in $::env(ECO_WEAK_CLOCK_BUFFERS) && [string match clock_slew_buf_* [$cell getName]]} {
+    eco_resize [$cell getName] $::env(ECO_GATE_BUFFER)
+    puts [format "Clock net %s: %.3f ns, %s resized from %s to %s" $name $slew [$cell getName] $master \
+      $::env(ECO_GATE_BUFFER)]
     return
   }
   puts [format "Clock net %s: %.3f ns, behind the buffer %s, left as it is" $name $slew [$cell getName]]

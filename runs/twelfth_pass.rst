@@ -167,9 +167,13 @@ memory BIST, final netlist      pass on all nine macros                   pass
   host clock's test multiplexer, see clocks above) and three loads of it and of the third round's repeater,
   among them the test multiplexer of the report FIFO's port-B clock.
 
-Neither has a fix in the tree. The weak clock-slew buffer is behind both the port-skew miss and this one, so a fix
-that gives that net a stronger driver at the tree stage or in the ECO is the next step. The IR hot spot depends on
-the placement of the next pass.
+The weak clock-slew buffer is behind both the port-skew miss and this one. The ECO now gives a weak copy that the
+tree stage's slew repair made of a leaf buffer (named clock_slew_buf_*, sg13g2_buf_4 or smaller) the master
+sg13g2_buf_8 when its net is over the ECO's clock slew target, and its clock patch carries the resize to the
+scan-test session. In a session on this pass's routed base with sign-off's SPEF, that resize took
+clock_slew_buf_107's output from 0.346 to 0.177 ns and the host clock multiplexer's input from 0.366 to 0.215 ns
+at slow (a sg13g2_buf_16 gave 0.099 and 0.157 ns). It has not been run through a round and a sign-off. The IR hot
+spot has no fix and depends on the placement of the next pass.
 
 
 Other checks on the RTL of this pass
