@@ -92,9 +92,11 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   +0.162 ns, hold +0.072 ns and a core power of 45.97 mW, and three failed. The eleventh pass's two misses did not
   recur. Two of the new ones, a weak driver in the host link's reset logic (electrical) and the byte FIFO's Gray
   pointer under a synthesized name (crossings), have fixes in the flow and the sign-off configuration (bac9a97).
-  The third, port skew in scan test 17 ps over 1.5 ns on the host side's registers, has none yet. All three stand
-  in `signoff/pending`. Two own checks failed there too: the clock-path transition at slow (four pins at 0.231 to
-  0.233 ns against 0.230 ns, on the same weak sg13g2_buf_4 clock net that makes the port-skew miss) and the
+  The third, port skew in scan test 17 ps over 1.5 ns on the host side's registers, comes from a weak
+  sg13g2_buf_4 clock net of the tree stage's slew repair. The ECO now gives such a buffer a stronger master
+  (f8b5643), tried only in a session on that pass's routed base. All three stand in `signoff/pending`, and the
+  thirteenth pass runs the flow of bac9a97, without the last fix. Two own checks failed there too: the
+  clock-path transition at slow (four pins at 0.231 to 0.233 ns against 0.230 ns, on the same weak net) and the
   VDD rail current by via stacks in the sustained run (74.6% against 70%, a dense row of the matched filter's
   adder cells). Four-state, scan shift, layers, the IR check of the BIST run and memory BIST passed.
 - Signed off: the sign-off command passes every check on the ninth pass's layout, among them setup, hold and the
