@@ -43,7 +43,19 @@ no RTL and no earlier stage's sources, so a clean rebuild from bac9a97 repeats t
 first round that step buffered one net, ``_27714_`` from a sg13g2_nand3_1 in the host link's reset logic, and
 the round isolated 15 register clock pins, among them the host side's reset synchronizers again.
 
-The ECO rounds, sign-off and the own checks had not finished when this record was written.
+Each ECO round reads sign-off's extraction of the round before (ns, slow; hold at slow and fast)::
+
+    round   before: setup   hold            after the clock edits: setup   hold
+    eco     -0.171          -0.102 -0.079   -0.032                          0.284 0.100
+    eco2    -0.130          +0.060 +0.004   -0.035                          0.060 0.004
+
+The first round isolated 15 register clock pins and delayed 88 registers with 149 skew buffers; the second delayed
+46 with 62. The first round's own view of its result (-0.032 ns) read 0.098 ns better than sign-off's extraction
+of it (-0.130 ns). Sixteen clock nets stay over the ECO's 0.2 ns target in both rounds, among them four nets of the
+tree stage's slew-repair copies (clock_slew_net_133 to 137, 0.233 to 0.283 ns), which the resize of f8b5643 would
+address and this pass, on bac9a97's flow, leaves.
+
+The third round, sign-off and the own checks had not finished when this record was written (11:10).
 
 RTL checks of the head
 ----------------------
