@@ -52,8 +52,9 @@ Each ECO round reads sign-off's extraction of the round before (ns, slow; hold a
 The first round isolated 15 register clock pins and delayed 88 registers with 149 skew buffers; the second delayed
 46 with 62. The first round's own view of its result (-0.032 ns) read 0.098 ns better than sign-off's extraction
 of it (-0.130 ns). Sixteen clock nets stay over the ECO's 0.2 ns target in both rounds, among them four nets of the
-tree stage's slew-repair copies (clock_slew_net_133 to 137, 0.233 to 0.283 ns), which the resize of f8b5643 would
-address and this pass, on bac9a97's flow, leaves.
+tree stage's slew-repair copies (clock_slew_net_133 to 137, 0.233 to 0.283 ns). Their buffers are sg13g2_buf_8,
+so the resize of f8b5643, which takes sg13g2_buf_4 and smaller, would leave them too; two of them each drive one
+SRAM clock pin of u_sym0.
 
 The third round, sign-off and the own checks had not finished when this record was written (11:10).
 
