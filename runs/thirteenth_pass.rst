@@ -56,7 +56,15 @@ tree stage's slew-repair copies (clock_slew_net_133 to 137, 0.233 to 0.283 ns). 
 so the resize of f8b5643, which takes sg13g2_buf_4 and smaller, would leave them too; two of them each drive one
 SRAM clock pin of u_sym0.
 
-The third round, sign-off and the own checks had not finished when this record was written (11:10).
+Sign-off's extraction of the second round reads -0.206 ns before the third round, worse than before the
+second (-0.130 ns), so the rounds are not converging on setup. Its worst setup paths (func, slow, from sign-off's
+endpoint table of eco2) all start at the bank's read-word register ``word[34]``, the lowest bit of the channel
+position that the record's arrival subtracts, and end in the 32-bit arrival (``rec_wr_data[47]`` at -0.206 ns,
+bits 41 to 46 at -0.063 to -0.121 ns) and the loop filter's partial sum (-0.114 ns); a second group runs from
+``turn_count[2]`` into channel 9's step register (-0.070 ns). The twelfth pass's worst endpoint before its first
+round was ``word[21]``, also on the read word.
+
+The third round, sign-off and the own checks had not finished when this record was written (11:40).
 
 RTL checks of the head
 ----------------------
