@@ -64,7 +64,28 @@ bits 41 to 46 at -0.063 to -0.121 ns) and the loop filter's partial sum (-0.114 
 ``turn_count[2]`` into channel 9's step register (-0.070 ns). The twelfth pass's worst endpoint before its first
 round was ``word[21]``, also on the read word.
 
-The third round, sign-off and the own checks had not finished when this record was written (11:40).
+Sign-off
+--------
+
+Sign-off of eco3 (``make signoff``'s recorded run) passed crossings (18 of 18) and electrical (37 of 37), the two
+checks that the twelfth pass failed and bac9a97 mended, and failed slack::
+
+    PASS  crossings    18 of 18 items passed
+    PASS  electrical   37 of 37 items passed
+    FAIL  slack        82 of 84 items passed
+      fail setup/func/slow_1p08V_125C: -0.61847 ns (at least 0), u_core.u_channel_bank.word[34]$_DFF_P_/Q to
+      u_core.u_channel_bank.rec_wr_data[47]$_DFF_P_/D; 15 of 21761 endpoints miss, by 4.737 ns in all
+
+The third round made the path worse than sign-off read it before the round (-0.206 ns). Its report shows two
+causes:
+
+- The launching register ``word[34]`` hangs behind two useful-skew buffers (``eco_skew_buf_123`` and ``124``,
+  sg13g2_buf_2, 0.49 ns together), which a round added for a path into it while the paths that it launches met
+  the round's margin. Rerouting in the later rounds took that margin away.
+- The data path is 6.4 ns of logic from the read word through the record's 32-bit arrival subtract, with three
+  rebuffer cells and five wire buffers on it, into a register on the record's gated clock.
+
+The remaining checks and the own checks were still running when this record was written (12:20).
 
 RTL checks of the head
 ----------------------
