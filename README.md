@@ -86,7 +86,10 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   in whichever order the two are scanned, a detection that could replace every channel it matches restarts the
   nearest, and a restart falls 96 to 176 samples after a boundary of the burst). The bench has a scene for each
   that fails on the RTL before the change (`tests/cases/README.rst`), and the reset-domain check (`make rdc`)
-  names the old RTL's unsafe paths. The thirteenth pass lays out the RTL at the head (`runs/thirteenth_pass.rst`).
+  names the old RTL's unsafe paths. The thirteenth pass lays out the RTL at the head (`runs/thirteenth_pass.rst`,
+  `make signoff` of fbfcb19 with the flow of bac9a97). Its sign-off passes crossings and electrical, which the
+  twelfth pass failed, and fails setup at -0.618 ns on the bank's read word into the record's arrival, whose
+  launching register the ECO's useful skew had delayed by 0.49 ns (`signoff/pending`).
   The twelfth pass (`runs/twelfth_pass.rst`), which laid out the RTL before the channel bank's mend, went on in
   its own build to sign-off as a check of the flow's later stages: `SIGNOFF FAIL`, 25 checks passed, with setup
   +0.162 ns, hold +0.072 ns and a core power of 45.97 mW, and three failed. The eleventh pass's two misses did not
