@@ -85,7 +85,10 @@ causes:
 - The data path is 6.4 ns of logic from the read word through the record's 32-bit arrival subtract, with three
   rebuffer cells and five wire buffers on it, into a register on the record's gated clock.
 
-The remaining checks and the own checks were still running when this record was written (12:20).
+Of the other checks, every one that had finished by 12:45 passed: design, size, structure, antenna, placement,
+bench, equiv, parasitics, corners, grid, coverage, exceptions, constrained, sdc, macros, gatesim (22 of 22), routing,
+power, mutants, ir and rtl. Clocks passed 26 of 26, so the twelfth pass's port-skew miss did not recur on this
+placement, without the ECO resize of f8b5643. DRC, LVS and the own checks were still running at 12:45.
 
 RTL checks of the head
 ----------------------

@@ -89,7 +89,8 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   names the old RTL's unsafe paths. The thirteenth pass lays out the RTL at the head (`runs/thirteenth_pass.rst`,
   `make signoff` of fbfcb19 with the flow of bac9a97). Its sign-off passes crossings and electrical, which the
   twelfth pass failed, and fails setup at -0.618 ns on the bank's read word into the record's arrival, whose
-  launching register the ECO's useful skew had delayed by 0.49 ns (`signoff/pending`).
+  launching register the ECO's useful skew had delayed by 0.49 ns (`signoff/pending`). Its clocks check passes,
+  so the twelfth pass's port-skew miss did not recur there.
   The twelfth pass (`runs/twelfth_pass.rst`), which laid out the RTL before the channel bank's mend, went on in
   its own build to sign-off as a check of the flow's later stages: `SIGNOFF FAIL`, 25 checks passed, with setup
   +0.162 ns, hold +0.072 ns and a core power of 45.97 mW, and three failed. The eleventh pass's two misses did not
@@ -97,8 +98,8 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   pointer under a synthesized name (crossings), have fixes in the flow and the sign-off configuration (bac9a97).
   The third, port skew in scan test 17 ps over 1.5 ns on the host side's registers, comes from a weak
   sg13g2_buf_4 clock net of the tree stage's slew repair. The ECO now gives such a buffer a stronger master
-  (f8b5643), tried only in a session on that pass's routed base. All three stand in `signoff/pending`, and the
-  thirteenth pass runs the flow of bac9a97, without the last fix. Two own checks failed there too: the
+  (f8b5643), tried only in a session on that pass's routed base; the thirteenth pass runs the flow of bac9a97,
+  without it. Two own checks failed there too: the
   clock-path transition at slow (four pins at 0.231 to 0.233 ns against 0.230 ns, on the same weak net) and the
   VDD rail current by via stacks in the sustained run (74.6% against 70%, a dense row of the matched filter's
   adder cells). Four-state, scan shift, layers, the IR check of the BIST run and memory BIST passed.
