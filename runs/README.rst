@@ -40,6 +40,7 @@ eleventh, sign-off     GDS    +0.182 ns       0          +0.101 ns 0        0   
 twelfth, first try     GRT    -0.041 ns       -0.04 ns   -0.601 ns --       --       --    --    twelfth_pass.rst
 twelfth, clocks held   GRT    +0.054 ns       0          -0.159 ns --       --       --    --    twelfth_pass.rst
 twelfth pass, sign-off GDS    +0.162 ns       0          +0.072 ns 0        0        34.4k 55%   twelfth_pass.rst
+thirteenth, sign-off   GDS    -0.618 ns       -4.74 ns   +0.072 ns 0        0        34.4k 55%   thirteenth_pass.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
 On placed rows, hold is with ideal clocks before any hold repair; sign-off rows give sign-off's worst hold over

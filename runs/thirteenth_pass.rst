@@ -85,10 +85,24 @@ causes:
 - The data path is 6.4 ns of logic from the read word through the record's 32-bit arrival subtract, with three
   rebuffer cells and five wire buffers on it, into a register on the record's gated clock.
 
-Of the other checks, every one that had finished by 12:45 passed: design, size, structure, antenna, placement,
-bench, equiv, parasitics, corners, grid, coverage, exceptions, constrained, sdc, macros, gatesim (22 of 22), routing,
-power, mutants, ir and rtl. Clocks passed 26 of 26, so the twelfth pass's port-skew miss did not recur on this
-placement, without the ECO resize of f8b5643. DRC, LVS and the own checks were still running at 12:45.
+The verdict is ``SIGNOFF FAIL``, 27 checks passed and slack failed. Every other check passed, DRC (3 of 3) and LVS
+(26 of 26) among them. Clocks passed 26 of 26 with a port skew of 1.005 ns, so the twelfth pass's port-skew miss
+did not recur on this placement, without the ECO resize of f8b5643.
+
+========================= =================== ==================
+figure                    thirteenth pass     twelfth pass
+========================= =================== ==================
+setup, slow               -0.618 ns           +0.162 ns
+hold, worst               +0.072 ns           +0.072 ns
+core power (typical)      46.64 mW            45.97 mW
+total power               79.72 mW            79.05 mW
+logic cells               34,436              34,448
+port skew                 1.005 ns            1.517 ns
+clock-pin slew, typical   104.6 ps            78.9 ps
+DRC and router markers    0                   0
+========================= =================== ==================
+
+The own checks were still running at 12:55, when this record was last written.
 
 RTL checks of the head
 ----------------------
