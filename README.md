@@ -87,8 +87,8 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   nearest, and a restart falls 96 to 176 samples after a boundary of the burst). The bench has a scene for each
   that fails on the RTL before the change (`tests/cases/README.rst`), and the reset-domain check (`make rdc`)
   names the old RTL's unsafe paths. The thirteenth pass lays out the RTL at the head (`runs/thirteenth_pass.rst`,
-  `make signoff` of fbfcb19 with the flow of bac9a97). Its sign-off passes crossings and electrical, which the
-  twelfth pass failed, and fails setup at -0.618 ns on the bank's read word into the record's arrival, whose
+  `make signoff` of fbfcb19 with the flow of bac9a97). Its sign-off gives `SIGNOFF FAIL` with 27 checks passed,
+  DRC and LVS clean. It passes crossings and electrical, which the twelfth pass failed, and fails setup at -0.618 ns on the bank's read word into the record's arrival, whose
   launching register the ECO's useful skew had delayed by 0.49 ns (`signoff/pending`). Its clocks check passes,
   so the twelfth pass's port-skew miss did not recur there.
   The twelfth pass (`runs/twelfth_pass.rst`), which laid out the RTL before the channel bank's mend, went on in
