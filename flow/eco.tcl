@@ -399,6 +399,81 @@ puts "ECO: $weak_buffers nets over their slew or capacitance limit buffered"
 repair_timing -setup {*}$setup_options
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
+# ROOM
+# The decap cells (flow/decap.tcl) are locked, so that remove_fillers keeps them, and in the
+# tiles with the most drop they fill half of the free row area. Beside the dense logic of the
+# channel bank the legalizer then found no free site near a new cell: on the thirteenth pass it
+# moved every round's cells by up to 185 to 211 um, and eco_skew_buf_124 landed 185 um from the
+# register whose clock it delays, 0.25 ns where the useful skew had budgeted 0.09 ns, which took
+# that register's launching paths from +0.43 ns to a miss. Each new or resized cell therefore takes
+# the place of the nearest decap cell within ECO_ROOM_RADIUS um that is at least as wide, or,
+# failing one, of the nearest ones that are as wide together. Decaps add no signal net and no
+# wire, so removing them changes no route.
+set room_radius [expr {[info exists ::env(ECO_ROOM_RADIUS)] ? $::env(ECO_ROOM_RADIUS) : 20.0}]
+proc make_room {start radius} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $radius]
+  set decaps {}
+  foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      lappend decaps $inst
+    }
+  }
+  set taken [dict create]
+  set needy 0
+  set short 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr needy
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set near {}
+    foreach decap $decaps {
+      if {[dict exists $taken [$decap getName]]} {
+        continue
+      }
+      lassign [$decap getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance <= $limit} {
+        lappend near [list $distance $decap]
+      }
+    }
+    set near [lsort -integer -index 0 $near]
+    set chosen {}
+    foreach entry $near {
+      if {[[[lindex $entry 1] getMaster] getWidth] >= $width} {
+        set chosen [list [lindex $entry 1]]
+        break
+      }
+    }
+    if {[llength $chosen] == 0} {
+      set sum 0
+      foreach entry $near {
+        lappend chosen [lindex $entry 1]
+        incr sum [[[lindex $entry 1] getMaster] getWidth]
+        if {$sum >= $width} {
+          break
+        }
+      }
+      if {$sum < $width} {
+        incr short
+      }
+    }
+    foreach decap $chosen {
+      dict set taken [$decap getName] 1
+    }
+  }
+  foreach name [dict keys $taken] {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  puts "ECO: $needy new or resized cells, [dict size $taken] decap cells removed beside them,\
+    $short with less than their width of decap within $radius um"
+}
+make_room $start $room_radius
+
 # LEGALIZATION
 # Cells that the edits left alone are locked, so that only new and resized cells move.
 foreach inst [$block getInsts] {
@@ -407,7 +482,26 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set before_legalization [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} {
+    dict set before_legalization [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement
+set worst_move 0
+set worst_cell ""
+dict for {name location} $before_legalization {
+  lassign $location x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set move [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$move > $worst_move} {
+    set worst_move $move
+    set worst_cell $name
+  }
+}
+puts [format "ECO: legalization moved %d cells, %s the furthest, by %.1f um" [dict size $before_legalization] \
+  $worst_cell [ord::dbu_to_microns $worst_move]]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start $name]} {
