@@ -141,8 +141,7 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   burst's, and then requires its DOPPLER within 80 units (96 in doppler_edge), tighter than the interface's 16 and
   96 for a channel started from the burst's peak, and holds the acquisition scene's fields to the integer model
   of the search and refiner (`tests/cases/README.rst`, Tolerances); a report outside 12 with a failed CRC counts
-  as a report without a burst in the scenes that allow those, so the interface's 24 and 256 for a channel
-  started off the peak are not checked as such; two identical bursts tracked by different channels differ by one DOPPLER unit, which the bench
+  as a report without a burst in the scenes that allow those; two identical bursts tracked by different channels differ by one DOPPLER unit, which the bench
   allows; the exact-decode bursts rest on soft symbols that the model assumes saturate (it has no bit-exact
   channel); the kit's extra DRC rules are left out, as at a release of this size; an event-driven simulation resets
   an asynchronous-reset register only on an edge, so the bench holds the reset pins high for three sample clocks
