@@ -41,6 +41,7 @@ twelfth, first try     GRT    -0.041 ns       -0.04 ns   -0.601 ns --       --  
 twelfth, clocks held   GRT    +0.054 ns       0          -0.159 ns --       --       --    --    twelfth_pass.rst
 twelfth pass, sign-off GDS    +0.162 ns       0          +0.072 ns 0        0        34.4k 55%   twelfth_pass.rst
 thirteenth, sign-off   GDS    -0.618 ns       -4.74 ns   +0.072 ns 0        0        34.4k 55%   thirteenth_pass.rst
+fourteenth, sign-off   GDS    +0.107 ns       0          +0.072 ns 0        0        34.4k 55%   fourteenth_pass.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
 On placed rows, hold is with ideal clocks before any hold repair; sign-off rows give sign-off's worst hold over
@@ -50,5 +51,5 @@ tree stage's repair. The twelfth pass's rows are read at global route after the 
 repair, where its first try went wrong. Utilization here is the tool's own figure over the whole core; the project's
 measure, which leaves out the keep-out, is in the floorplan check.
 
-``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the ninth pass's
-(``make signoff`` of a57fad7 in the clone ``clean11``, release 1.1).
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the fourteenth pass's
+(``signoff run --record`` at f77fb68 on its final variant, ``runs/fourteenth_pass.rst``).

@@ -3,20 +3,21 @@
 Ngauruhoe-BRX is the inbound burst receiver of a BeiDou RDSS central station, as one chip in IHP SG13G2. It takes
 two beams of 6-bit I/Q at 8.16 Msps, searches each for the 128-chip burst header, tracks each burst in one of ten
 channels, decodes it with a rate-1/2, K = 7 Viterbi decoder and CRC-16, and reports it to a host over an 8-bit
-link. The core runs at 138.72 MHz with nine SRAM macros and about 32,500 logic cells inside a 71-pad ring. The
+link. The core runs at 138.72 MHz with nine SRAM macros and about 34,400 logic cells inside a 71-pad ring. The
 design is described in `doc/plan.rst` (the specification), `doc/interface.rst` (pins, packets, registers and
 reports) and `doc/design_review.rst`.
 
-![brx_chip, ninth pass: the nine SRAM macros and the keep-out (red) in the 1,885 um core, inside the pad ring](runs/layout.png)
+![brx_chip, fourteenth pass: the nine SRAM macros and the keep-out (red) in the 1,885 um core, inside the pad ring](runs/layout.png)
 
-The picture is made by `make readme-picture` from the final database of the ninth pass (release 1.1).
+The picture is made by `make readme-picture` from the final database of the fourteenth pass.
 
-The chip is signed off, with every one of the project's own checks passing, in release 1.1. A clean checkout of
-00b5f5f rebuilds it: one uninterrupted `make signoff` gives `SIGNOFF PASS` (29 checks passed, five not
-applicable), then every own check passes, the clock-path transition check among them. The flow of release 1.1 adds
-a third ECO round to release 1.0's, which left the own clock-path check open. The main line's head carries the
-flow of release 1.2 and RTL repairs of the receiver and the host link, neither signed off yet (Status below);
-release 1.1 is rebuilt from its own commit.
+The main line is signed off on the fourteenth pass (`runs/fourteenth_pass.rst`), which lays out the RTL with the
+receiver and host-link repairs using the flow of release 1.2. The sign-off command gives `SIGNOFF PASS` on its final
+variant (28 checks passed, six not applicable), and every own check passes. That layout was built at eight threads
+in one clone, the stages up to the routed base with the flow of fbfcb19 and the three ECO rounds with the flow of
+88b1f7d. Both have the same content as the head's for those stages. A clean checkout of the head has not yet been
+rebuilt from an empty build folder, so the layout is not a release. Releases 1.0 and 1.1 are rebuilt from their
+own commits.
 
 ## Releases
 
@@ -29,100 +30,81 @@ Each release is named by the main-line commit that a clean checkout rebuilds it 
 
 ## Targets
 
-Figures at the slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup uncertainty, from the runs named
-(records in `runs/`). The ninth pass is release 1.1's layout: release 1.0's (the eighth pass's, rebuilt unchanged
-from 98e96a7) with the third ECO round on top. The RTL and the outline are frozen (core 1,885 um, die
+Figures at the slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup uncertainty, from the fourteenth pass
+(`runs/fourteenth_pass.rst`). Sign-off figures come from its run at f77fb68 on the final variant (eco3), and own
+figures from the own-check step of the same `make signoff`. The RTL and the outline are frozen (core 1,885 um, die
 2,645 um). The specification's section "RTL freeze" lists each change made since, with its reason.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, sign-off (func and bist, slow) | no negative slack | +0.071 ns (typical +2.603 ns, fast +3.503 ns) | ninth pass (release 1.0: +0.024 ns) |
-| hold, sign-off, every mode and corner | no negative slack | +0.086 ns worst (fast); shift and capture +0.139 ns at slow | ninth pass |
-| clock-pin slew at typical | 150 ps | 133.22 ps worst, none over | ninth pass (seventh: 195.18 ps) |
-| electrical (slew, capacitance, fanout) | kit and SDC limits | pass, 37 of 37 | ninth pass |
-| cycles per sample, sustained run | at most 17 | 17 | ninth pass, bench `workload` |
-| decode latency, 248-bit burst | at most 4,096 cycles | 1,443 | ninth pass, bench `long_burst` |
-| logic cells | about 32,000 | 33,830 at NUM_CHANNELS = 10 | ninth pass (sign-off figure) |
-| core utilization, standard cells and macros over the core less the keep-out | 52% | 53.8% at placement (cells 1,041,219 um2, macros 819,380 um2, core less keep-out 3,457,421 um2; band 50 to 54%); 59.9% on the final layout | ninth pass: `make check-floorplan` at placement, `make utilization` on the final database |
-| die area | at most 6,996,100 um2 (locked goal) | 6,996,025 um2 (2,645 um square) | ninth pass |
-| power, sustained run (typical) | -- | 104.85 mW (33.08 mW of it the four unconnected reserved pads' model) | ninth pass |
-| static IR drop at 1.25 x power | 24 mV per rail | sustained 6.24 mV VDD, 7.40 mV VSS; BIST 4.28 / 5.95 mV | ninth pass, own script |
-| supply current density | 70% of the DC limit | rail 45.7% VDD, 59.6% VSS; by via stacks 66.7% / 57.9% (maps in `runs/ir/`) | ninth pass, own script |
-| clock-path transition at slow (own script) | 0.23 ns | none over in any mode; worst 0.212 ns at slow, 0.160 ns typical, 0.137 ns fast | ninth pass, own script (release 1.0: 0.310 ns, 9 pins over) |
-| DRC, including global density | no marker | none | ninth pass |
-| LVS, routing, antennas | clean | clean | ninth pass |
-| crossings | every crossing listed and bounded | 17 of 17 | ninth pass |
-| gate-level simulation | every run, both netlists, random starts | 24 of 24 | ninth pass |
-| memory BIST on the final netlist | every macro | pass line on all nine (a stuck cell fails its macro alone, sixth pass netlist) | ninth pass, `make gate-bist` |
-| bench coverage | 90% lines and branches | 99.46% and 98.74% | ninth pass |
-| bench mutants | 85% general, 70% control | 26 of 30, 16 of 20 | ninth pass |
-| signal layers (own script) | Metal1 to Metal5 | pass | ninth pass, `make route-layers` |
-| scan shift, four-state (own scripts) | every chain, no unknown control output | pass, pass | ninth pass |
+| core clock, sign-off (func and bist, slow) | no negative slack | +0.107 ns (func typical +2.692 ns, fast +3.488 ns) | sign-off |
+| hold, sign-off, every mode and corner | no negative slack | +0.072 ns worst (fast); shift and capture +0.228 ns at slow | sign-off |
+| clock-pin slew at typical | 150 ps | 103.5 ps worst, none over | sign-off |
+| electrical (slew, capacitance, fanout) | kit and SDC limits | pass, 37 of 37 | sign-off |
+| cycles per sample, sustained run | at most 17 | 17 | sign-off, bench `workload` |
+| decode latency, 248-bit burst | at most 4,096 cycles | 1,443 | sign-off, bench `long_burst` |
+| logic cells | about 32,000 | 34,436 at NUM_CHANNELS = 10 (see Status) | sign-off figure |
+| core utilization, standard cells and macros over the core less the keep-out | 52% | 53.7% at placement (cells 1,038,229 um2, macros 819,380 um2, core less keep-out 3,457,421 um2; band 50 to 54%); 56.5% on the final layout | `make check-floorplan` at placement, `make utilization` on the final database |
+| die area | at most 6,996,100 um2 (locked goal) | 6,996,025 um2 (2,645 um square) | sign-off |
+| power, sustained run (typical) | -- | 79.30 mW, of which 33.08 mW is the four unconnected reserved pads' model and 46.23 mW the core | sign-off |
+| static IR drop at 1.25 x power | 24 mV per rail | sustained 3.95 mV VDD, 4.90 mV VSS; BIST 3.06 / 3.28 mV | own script |
+| supply current density | 70% of the DC limit | rail 39.3% VDD, 36.8% VSS; by via stacks 30.7% / 31.1% (maps in `runs/ir/`) | own script |
+| clock-path transition (own script) | 0.23 ns | none over in any mode; worst 0.211 ns at slow, 0.147 ns typical, 0.119 ns fast | own script |
+| DRC, including global density | no marker | none | sign-off |
+| LVS, routing, antennas | clean | clean | sign-off |
+| crossings | every crossing listed and bounded | 18 of 18 | sign-off |
+| gate-level simulation | every run, both netlists, random starts | 22 of 22 | sign-off |
+| memory BIST on the final netlist | every macro | pass line on all nine | `make gate-bist` |
+| bench coverage | 90% lines and branches | 99.27% and 98.92% | sign-off |
+| bench mutants | 85% general, 70% control | 26 of 30, 18 of 20 | sign-off |
+| signal layers (own script) | Metal1 to Metal5 | pass | `make route-layers` |
+| scan shift, four-state (own scripts) | every chain, no unknown control output | pass, pass | own scripts |
 
-The utilization target is met at placement, where the outline was sized. The tree, its repair and the hold stages
-then add 4.9 points (58.7% after the BIST hold stage), the repair at global routing 1.0 point (59.7% on the routed
-base) and the three ECO rounds 0.2 point (59.9% on the final layout). Each of these figures is
-`scripts/utilization.tcl` (`make utilization UTIL_ODB=...`) on that stage's database of the ninth pass. Sign-off's
-cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
+The utilization target is met at placement, where the outline was sized. The tree, hold and global-routing stages
+then add 2.7 points (56.4% on the routed base) and the three ECO rounds 0.1 point (56.5% on the final layout).
+Each figure is `scripts/utilization.tcl` (`make utilization UTIL_ODB=...`) on that stage's database, which leaves
+fill and decap out. Sign-off's cell area of the final layout (1,135,890 um2) gives 56.6% on the same measure.
 
 ## Status
 
-- In progress, release 1.2 (power): the main line after 00b5f5f carries a new flow whose aim is a core power of at
-  most 57.5 mW in the sustained run (release 1.1: 71.8 mW, sign-off's 104.85 mW less its pad group). It plans the
-  clock tree (sg13g2_buf_4 leaves, a sg13g2_buf_8 trunk, no dummy loads), places with timing, shares ties, keeps
-  each clock gate's flip-flops together in the scan chains, adds spare cells, decap and diodes at long SRAM address
-  and control nets, repairs once more at global routing, and gates the SRAM read-data registers (specification,
-  sections "Clock tree and power" and "RTL freeze"). Its first full run, the eleventh pass (``make signoff`` of
-  967d4bf, `runs/eleventh_pass.rst`), gave `SIGNOFF FAIL` with 26 checks passed and two failed: an SRAM address
-  pin at 0.634 ns against its 0.595 ns transition limit, and a scan chain leaving the host reset synchronizer's
-  first stage for a lockup latch. On that layout the core's power is 45.30 mW (`runs/power_1_2.rst`), setup
-  +0.182 ns and hold +0.101 ns. Both misses have fixes in the flow (7d928be, 520934f), and the twelfth pass
-  (below) did not repeat them. The figures in the targets table are release 1.1's.
-- In progress, receiver and host link repairs (specification, section "RTL freeze", last entries; review table
-  R30 to R51): the side of a bin-2 detection, the choice of a burst's channel by its strongest detection
+- Signed off: the fourteenth pass (`runs/fourteenth_pass.rst`). The sign-off command passes every check on it,
+  among them setup, hold and the clock-pin slew in every mode and corner, electrical, crossings, DRC with the global
+  densities, LVS, routing, antennas, IR, gate-level simulation, equivalence, coverage and the mutant bars. Every own
+  check passes on it: IR and current density of the sustained and BIST runs, clock-path transition in every mode
+  and corner, four-state, scan shift, signal layers and memory BIST on the final netlist.
+- Laid out there, the receiver and host link repairs (specification, section "RTL freeze", last entries; review
+  table R30 to R51): the side of a bin-2 detection, the choice of a burst's channel by its strongest detection
   (replacement, displacement and requeue), the host reset taken into the core domain through a synchronizer, a
   WRITE applied whole across a host reset, a READ answered with the registers as they stood before the bytes
-  behind it, and the mended match and restart rules of the channel bank (a detection matches its burst's channel
-  in whichever order the two are scanned, a detection that could replace every channel it matches restarts the
+  behind it, and the match and restart rules of the channel bank (a detection matches its burst's channel in
+  whichever order the two are scanned, a detection that could replace every channel it matches restarts the
   nearest, and a restart falls 96 to 176 samples after a boundary of the burst). The bench has a scene for each
   that fails on the RTL before the change (`tests/cases/README.rst`), and the reset-domain check (`make rdc`)
-  names the old RTL's unsafe paths. The thirteenth pass lays out the RTL at the head (`runs/thirteenth_pass.rst`,
-  `make signoff` of fbfcb19 with the flow of bac9a97). Its sign-off gives `SIGNOFF FAIL` with 27 checks passed,
-  DRC and LVS clean. It passes crossings and electrical, which the twelfth pass failed, and fails setup at -0.618 ns on the bank's read word into the record's arrival, whose
-  launching register the ECO's useful skew had delayed by 0.49 ns (`signoff/pending`). Its clocks check passes,
-  so the twelfth pass's port-skew miss did not recur there.
-  The twelfth pass (`runs/twelfth_pass.rst`), which laid out the RTL before the channel bank's mend, went on in
-  its own build to sign-off as a check of the flow's later stages: `SIGNOFF FAIL`, 25 checks passed, with setup
-  +0.162 ns, hold +0.072 ns and a core power of 45.97 mW, and three failed. The eleventh pass's two misses did not
-  recur. Two of the new ones, a weak driver in the host link's reset logic (electrical) and the byte FIFO's Gray
-  pointer under a synthesized name (crossings), have fixes in the flow and the sign-off configuration (bac9a97).
-  The third, port skew in scan test 17 ps over 1.5 ns on the host side's registers, comes from a weak
-  sg13g2_buf_4 clock net of the tree stage's slew repair. The ECO now gives such a buffer a stronger master
-  (f8b5643), tried only in a session on that pass's routed base; the thirteenth pass runs the flow of bac9a97,
-  without it. Two own checks failed there too: the
-  clock-path transition at slow (four pins at 0.231 to 0.233 ns against 0.230 ns, on the same weak net) and the
-  VDD rail current by via stacks in the sustained run (74.6% against 70%, a dense row of the matched filter's
-  adder cells). Four-state, scan shift, layers, the IR check of the BIST run and memory BIST passed.
-- Signed off: the sign-off command passes every check on the ninth pass's layout, among them setup, hold and the
-  clock-pin slew in every mode and corner, electrical, crossings, DRC with the global densities, LVS, routing,
-  antennas, IR, gate-level simulation, equivalence, coverage and the mutant bars; every own check passes on it.
+  names the old RTL's unsafe paths.
+- Release 1.2 (power): the flow after 00b5f5f plans the clock tree (sg13g2_buf_4 leaves, a sg13g2_buf_8 trunk, no
+  dummy loads), places with timing, shares ties, keeps each clock gate's flip-flops together in the scan chains,
+  adds spare cells (`doc/spare_cells.rst`, written by `make spare-doc`), decap and diodes at long SRAM address and
+  control nets, repairs once more at global routing, gates the SRAM read-data registers (specification, sections
+  "Clock tree and power" and "RTL freeze"), and makes room for the ECO's new cells among the decap. Its aim is a
+  core power of at most 57.5 mW in the sustained run, against 71.8 mW in release 1.1. The fourteenth pass gives
+  46.23 mW, sign-off's 79.30 mW less its pad group. The release is cut once a clean checkout of the head rebuilds
+  that layout in one `make signoff`, which has not been run.
 - Closed: specification, interface and review table; reference model and cases; RTL at full size, frozen with the
   outline; the bench with coverage and the mutant bars; the noise-alone run (no report on noise may pass its CRC);
   memory BIST on the routed netlist; hand-off views and the package set (`make views`, `make package`);
   integration notes (`doc/integration.rst`); the flow from RTL to GDS with three ECO rounds on sign-off's
-  extraction as the last stages of `make signoff` (`runs/eco_stage.rst`); the own clock-path transition limit,
-  closed by the third round's repeaters on clock nets that detour round a macro row.
-- Open: the thirteenth pass's layout and its sign-off, which also judge the twelfth pass's three misses and give
-  the RTL at the head its equivalence, crossings on the netlist and gate-level runs; the README targets table, the
-  integration notes, views and package for that layout; release 1.2.
+  extraction as the last stages of `make signoff` (`runs/eco_stage.rst`).
 - Open, cell count: the flow's synthesis of the RTL at the head gives 34,445 logic cells at NUM_CHANNELS = 10,
   33,388 at 9 and 31,934 at 8 (buffers, ties and pads aside, counted from `1_2_yosys.v` of `make synth` with the
   parameter changed in a scratch copy). The receiver repairs added about 1,400 cells, so the setting nearest
-  32,000 is now 8, not 10. NUM_CHANNELS stays 10 in this change: the bench scenes about channel allocation
-  (replace_busy, displace_older, lone_sidelobe) are built for ten channels, and a change of the setting is a new
-  layout of its own.
-- The setup margin is thin (71 ps at slow, on the channels' read-word paths). Placing the bank, loop filter and
-  channels in one region is the structural step that would widen it.
+  32,000 is now 8, not 10. NUM_CHANNELS stays 10: the bench scenes about channel allocation (replace_busy,
+  displace_older, lone_sidelobe) are built for ten channels, and a change of the setting is a new layout of its
+  own.
+- The setup margin is thin (107 ps at slow, from channel 8's code position into its carrier accumulator), and the
+  bank's read word into the record's 32-bit arrival keeps 0.281 ns (an OpenROAD session on sign-off's slow
+  extraction), a path of about 6.4 ns of logic that failed by 0.618 ns on the thirteenth pass when a useful-skew
+  buffer on its launching register was legalized 185 um away. Placing the bank, loop filter and channels in one
+  region is the structural step that would widen both.
 - Mutants that survive: an AGC compare bit that cannot change the result (total < 128 reads only bits 8 and 7); the
   port-B switch's gate clock inverted, which shifts port B by half a cycle in BIST, where zero-delay simulation
   cannot see it because the BIST never reads on consecutive cycles; the requantizer's beam-0 hold-path bit, which
@@ -147,16 +129,20 @@ cell area of the final layout (1,253,672 um2) gives 60.0% on the same measure.
   an asynchronous-reset register only on an edge, so the bench holds the reset pins high for three sample clocks
   after power-up before they fall; the current-density check's solver ties each cell pin to the rail at 1 mohm,
   which bridges the rail, so neither rail judgement is a proven bound (`runs/ir_band.rst`); the timer in this
-  OpenROAD ignores clock-path transition limits, so the flow and the own script apply them; sign-off's extraction
-  read the eighth pass's routed base 0.38 ns worse than the flow's own, which the two ECO rounds absorb, and the second round's own view of its result (+0.096 ns) was 72 ps better than sign-off's; useful skew hangs chains of up to five buffers on register clocks (173 registers in the first ECO round, 15 in the second, 11 in the third); the sign-off power gives 33.08 mW of its
-  104.85 mW to the four unconnected reserved pads' typical-only model; the gate-level BIST run has no timing; a
+  OpenROAD ignores clock-path transition limits, so the flow and the own script apply them; each ECO round reads
+  sign-off's extraction of the one before, and the third round's own view of its result (+0.191 ns) was 84 ps better
+  than sign-off's; useful skew hangs chains of up to five buffers on register clocks (88 registers in the first ECO
+  round, 5 in the second, none in the third); an ECO round's new cells take the place of decap cells (141 of 10,510
+  over the three rounds), but in the first round 90 of 199 cells found less than their width of decap within 20 um,
+  and one clock repeater of the third round (eco3_detour_buf_8) was still legalized 195.5 um from its place on the
+  routed clock path; the sign-off power gives 33.08 mW of its 79.30 mW to the four unconnected reserved pads'
+  typical-only model; the gate-level BIST run has no timing; a
   stricter copy of the kit's antenna deck, which counts a driver as protection only on the layers that join it to
   the gate, marks one net (`net15797`) into `u_ring0`'s `A_ADDR[6]` at a cumulative ratio of 221.2 against 200 on
   release 1.1's GDS, as on release 1.0's, which is over the 220 that may stand on that probe and which sign-off's
   deck passes; its fix, a diode at the SRAM pin, is in the release 1.2 flow (`runs/antenna_strict.rst`); release
   1.1 was placed without timing and carries no decap, which only the release 1.2 flow changes; no kit
-  document rates the supply pads' current; logic cells are 5.7% over the planned 32,000. In the repaired RTL at
-  the head (no layout yet): a host reset before the host reads a core reset's NOTICE drops that NOTICE, so the
+  document rates the supply pads' current; logic cells are 7.6% over the planned 32,000. In the RTL: a host reset before the host reads a core reset's NOTICE drops that NOTICE, so the
   next one carries bit 1 alone (review R41, open; the interface note says how a host tells the core reset); no
   bench run changes INTEG_LEN while every channel is held, so the rule that compares PEAK values only between
   detections of one integration length is untested (R34); channels started on a strong burst's code sidelobes see
