@@ -2,26 +2,20 @@ Ngauruhoe-BRX integration notes
 ===============================
 
 ``brx_chip`` is a complete die in IHP SG13G2, 2,645 um square, with seal ring, fill and 71 pad sites around a
-1,885 um core. The core holds the receiver bank with nine SRAM macros and 33,830 logic cells (the sign-off's size
+1,885 um core. The core holds the receiver bank with nine SRAM macros and 34,436 logic cells (the sign-off's size
 figure, buffers and ties aside), and runs at 138.72 MHz. It takes two beams of samples with their forwarded clock
 from a down-converter and talks to a host over a byte-wide link. A receiver card carries several chips, one per
 pair of inbound beams.
 
-We give here what the package and card designers need from the block. The released layout is the ninth pass
-(release 1.1, ``runs/ninth_pass.rst``): one uninterrupted ``make signoff`` from an empty build folder, whose
-final variant is the third ECO round (``eco3``). The sign-off command passes every check on it (``SIGNOFF PASS``)
-and every one of the project's own checks passes. The views, the pad map and the package set in ``build/`` are
-made from that layout by ``make views package``.
-
-Most tables below were read on the eighth pass (variant ``eco2``), which release 1.0 rebuilt byte for byte and
-which the third round changed by 48 cells inside the core: seven clock repeaters on the core_clk tree and two gated
-trees, eleven useful-skew buffers and thirty scan-test hold buffers. The func-mode paths to and from the pins that
-the sign-off reports list (five a path group, every corner) have the same slack in the ninth pass to 0.5 ps; the
-shift-mode ones moved by up to 62 ps in setup (over 21 ns to spare) and by up to 4 ps in hold (worst 0.139 ns at
-slow, b0_i[3]). Figures that were read in separate timing
-sessions on the eighth pass were not read again, and the few figures that still rest on the sixth pass say so.
-What remains open is listed under Open items. Pins, packets and registers are specified in the
-Ngauruhoe-BRX interface note.
+We give here what the package and card designers need from the block. The layout described is the fourteenth
+pass, the one that the head of the main line builds: the RTL at the head, with the receiver and host-link repairs
+and the mended rules of the channel bank, laid out by ``make signoff NUM_CORES=8`` with the third ECO round
+(``eco3``) as its final variant. The sign-off command, run with the configuration of f77fb68, passes every check on
+it (``SIGNOFF PASS``, 28 checks passed and six not applicable), and every one of the project's own checks passes.
+The views, the pad map and the package set in ``build/`` are made from that layout by ``make views package``, and
+the board timing at the pins by ``make port-timing``. Release 1.1 (the ninth pass, commit 00b5f5f) is a release of
+its own, and its layout is described by these notes at that commit. What remains open is listed under Open items.
+Pins, packets and registers are specified in the Ngauruhoe-BRX interface note.
 
 Pads
 ----
@@ -67,11 +61,11 @@ south u_pad_reserved_south_0, u_pad_reserved_south_1, u_pad_vdd_south_0, u_pad_v
       u_pad_iovss_south_0, u_pad_ho_data_4 to u_pad_ho_data_6, u_pad_vss_south_1, u_pad_ho_data_7
 ===== =================================================================================================
 
-Pads are spread evenly between the corner cells of each side, about 116 um apart (122 um on the south side). The
-pad map below is generated from the routed database by ``make package`` and copied here by ``make pad-map-doc``
-(this copy is from the eighth pass). It gives each site's bond-pad
-centre in die coordinates, and it takes precedence over the order above if the two ever differ. The reserved sites
-have no bond pad, so their centre is taken from the bonded pads on the same side.
+Pads are spread evenly between the corner cells of each side, with bond-pad centres about 111 um apart (118 um on
+the south side, which has one pad fewer). The pad map below is generated from the routed database by
+``make package`` and copied here by ``make pad-map-doc``, and this copy is the one written for the fourteenth pass.
+It gives each site's bond-pad centre in die coordinates, and it takes precedence over the order above if the two
+ever differ. The reserved sites have no bond pad, so their centre is taken from the bonded pads on the same side.
 
 .. include:: pad_map.rst
 
@@ -106,28 +100,29 @@ every clock running, are 1 us for core_rst_n and 200 ns for host_rst_n. ``test_m
 in operation.
 
 The SDC assumes a 0.5 ns transition on every input and a 5 pF load on every output. Board timing at the pins in
-the func mode, from the eighth pass sign-off (commit bbb89ab, variant ``eco2``), worst over the three corners:
+the func mode, from ``make port-timing`` on the fourteenth pass, worst over the three corners:
 
 ================================ ====================================== ============================================
-pins                             requirement at the pins                sign-off, eighth pass
+pins                             requirement at the pins                make port-timing, fourteenth pass
 ================================ ====================================== ============================================
-b0_i, b0_q, b1_i, b1_q           change 5 to 60 ns after the smp_clk    setup slack 60.13 ns (slow), hold slack
-                                 rise                                   4.71 ns (slow)
-core_rst_n, release              5 to 60 ns after the smp_clk rise      recovery slack 61.71 ns (slow) and removal
-                                                                        slack 5.03 ns (fast) at the smp_clk
-                                                                        register, 3.64 ns (slow) within the bound
+b0_i, b0_q, b1_i, b1_q           change 5 to 60 ns after the smp_clk    setup slack 60.205 ns (slow, b1_q[2]), hold
+                                 rise                                   slack 4.667 ns (slow, b0_i[2])
+core_rst_n, release              5 to 60 ns after the smp_clk rise      recovery slack 61.269 ns (slow) and removal
+                                                                        slack 5.200 ns (fast) at the smp_clk
+                                                                        register, 4.068 ns (slow) within the bound
                                                                         into the synchronizers
-hi_data[7:0], hi_valid, ho_ready at most 9 ns after the host_clk rise,  setup slack 7.37 ns (slow, ho_ready), hold
-                                 held at least 2 ns after it            slack 1.68 ns (typical, hi_valid)
-hi_ready, ho_data[7:0], ho_valid valid at most 12 ns after the host_clk setup slack 4.82 ns (slow, ho_data[1]), hold
-                                 rise into 5 pF, held 0 ns              slack 2.20 ns (fast, ho_data[2])
+hi_data[7:0], hi_valid, ho_ready at most 9 ns after the host_clk rise,  setup slack 7.718 ns (slow, ho_ready), hold
+                                 held at least 2 ns after it            slack 1.548 ns (slow, hi_data[4])
+hi_ready, ho_data[7:0], ho_valid valid at most 12 ns after the host_clk setup slack 4.989 ns (slow, ho_data[0]),
+                                 rise into 5 pF, held 0 ns              hold slack 2.122 ns (fast, ho_data[3])
 ================================ ====================================== ============================================
 
-The sign-off's reports list only the five worst paths of each path group, which covers the sample and host output
-setup figures. The others were read in a timing session per corner on the same database, with the sign-off's
-extraction, Liberty views and func constraints. The hi_data pins also reach the scan data pins of the chain heads,
-where the SDC bounds them to one host_clk period from the clock edge. That bound is met with 6.95 ns to spare at
-slow (hi_data[6]).
+``scripts/port_timing.tcl`` times every path through the pins in one session per corner, on the final database
+with the sign-off's extraction of that corner, the corner's Liberty views and the func constraints, with on-chip
+variation and the SDC's derates. Its worst host output figures are those of the sign-off's own output checks
+(4.989 ns setup at slow, 2.122 ns hold at fast). The hi_data pins also reach the scan data pins of the chain heads,
+where the SDC bounds them to one host_clk period from the clock edge. That bound is met with 6.811 ns to spare at
+slow (hi_data[7]).
 
 The host outputs come from flip-flops, with ho_data through the scan output multiplexers. The corners are slow
 (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), with I/O supplies of 3.0, 3.3 and 3.6 V.
@@ -143,14 +138,14 @@ following figures.
 The delay and transition tables of sg13g2_IOPadOut16mA in the kit's slow I/O Liberty
 (sg13g2_io_slow_1p08V_3p0V_125C) are indexed by input transition at ``c2p`` from 0.02 to 2.5 ns and by load from
 1 to 15 pF. The 5 pF load lies between the 3 pF and 7 pF points, so the figures are interpolated and nothing is
-extrapolated. ``scripts/pad_load.py`` reads the Liberty from the PDK and prints them, with ``--slew 0.109`` for the
-row of the ho_data[1] driver:
+extrapolated. ``scripts/pad_load.py`` reads the Liberty from the PDK and prints them, with ``--slew 0.101`` for the
+row of the ho_data[0] driver:
 
 ===================================================== =========== ===========
 slow, 5 pF                                            rise        fall
 ===================================================== =========== ===========
 delay, c2p transition 0.02 ns                         3.376 ns    3.252 ns
-delay, c2p transition 0.109 ns (driver of ho_data[1]) 3.407 ns    3.252 ns
+delay, c2p transition 0.101 ns (driver of ho_data[0]) 3.404 ns    3.252 ns
 delay, c2p transition 2.5 ns (end of the table)       4.635 ns    3.404 ns
 transition at the pad, 10 to 90%                      2.084 ns    2.024 ns
 ===================================================== =========== ===========
@@ -159,26 +154,26 @@ The 2.095 pF limit is the load at which the falling edge reaches the library's d
 1.2 ns (the script finds 2.100 pF). It is an edge-rate limit, not the end of the characterized range. The cost of
 5 pF is a slower edge, and the host receiver must accept a 2.1 ns edge at slow.
 
-The worst host output in the eighth pass sign-off (func, slow) is ho_data[1]:
+The worst host output of the fourteenth pass (func, slow, from ``make port-timing``) is ho_data[0]:
 
 ===================================================================== ======== =========
 step                                                                  delay    time
 ===================================================================== ======== =========
 host_clk rise at the pin                                                       0.000 ns
-clock pad and host_clk tree, through the test clock multiplexer       2.046 ns 2.046 ns
-clock to Q, u_core.u_host_tx.ho_data[1]                               0.546 ns 2.592 ns
-scan output multiplexer and two wire buffers                          0.763 ns 3.355 ns
-wire into c2p and pad into 5 pF, with the 5% late derate              3.626 ns 6.981 ns
+host_clk pad and tree (12 cells), through the test clock multiplexer  1.939 ns 1.939 ns
+clock to Q, u_core.u_host_tx.ho_data[0]                               0.386 ns 2.324 ns
+scan output multiplexer and four wire buffers                         0.870 ns 3.194 ns
+wire into c2p and pad into 5 pF, with the 5% late derate              3.617 ns 6.811 ns
 required (20 ns period less 8 ns output delay and 0.2 ns uncertainty)          11.800 ns
-slack                                                                          4.819 ns
+slack                                                                          4.989 ns
 ===================================================================== ======== =========
 
-The Liberty figure at the driver's 0.109 ns transition, derated by 5%, is 3.577 ns. The remaining 0.049 ns of
-the reported 3.626 ns is the wire into ``c2p`` (0.028 ns) and the slower edge there (0.161 ns transition). Even at
-the slowest input transition of the table (4.635 ns, 4.867 ns derated) the output would be valid by about 8.3 ns,
-wire included, well inside 12 ns. The other nine outputs are valid 6.50 to 6.86 ns after the clock edge at slow.
-At typical the worst setup slack is 7.50 ns, and at fast the hold slack is 2.20 ns against the zero minimum
-output delay.
+The last wire buffer (``wire42194``) switches with a 0.101 ns transition, and the Liberty figure at that
+transition, derated by 5%, is 3.574 ns. The remaining 0.043 ns of the reported 3.617 ns is the wire into ``c2p``,
+which adds its own delay and slows the edge at that pin. Even at the slowest input transition of the table
+(4.635 ns, 4.867 ns derated) the output would be valid by about 8.1 ns, wire included, well inside 12 ns. The other
+nine outputs are valid 6.428 to 6.779 ns after the clock edge at slow. At typical the worst setup slack is
+7.622 ns, and at fast the hold slack is 2.122 ns against the zero minimum output delay.
 
 The tables would carry the 12 ns budget up to their 15 pF end (5.11 ns at the driver's transition), so the board
 load is bounded by the edge rate the host accepts, not by the output budget. The 30 mA pad does not help. At 5 pF
@@ -194,33 +189,41 @@ Supplies
 
 The core supply pads feed a core ring of VDD (outer) and VSS (inner), 20 um wide, on TopMetal1 on the west and east
 sides and on TopMetal2 on the north and south. Each pad joins the ring through a strap of its own. The table gives
-each pad's current from the project's IR script on the eighth pass, at 1.25 times the power of the sustained run
-(the specification's peak load) and of the memory BIST run. Power is taken at the typical corner from the run's
-switching activity.
+each pad's current from the project's IR script on the fourteenth pass, at 1.25 times the core power of the
+sustained run (the specification's peak load) and of the memory BIST run. The script analyses the power of the
+final netlist at the typical corner with the activity of its own RTL run of each bench test: 56.1 mW in the
+sustained run and 41.9 mW in the BIST run, which gives the 70.1 mW and 52.4 mW of the table.
 
 ===================== ====== ========================= =========================
-pad                   side   sustained run, 102.1 mW   BIST run, 82.1 mW
+pad                   side   sustained run, 70.1 mW    BIST run, 52.4 mW
 ===================== ====== ========================= =========================
-u_pad_vdd_west_0      west   16.6 mA                   13.7 mA
-u_pad_vdd_north_0     north  22.4 mA                   18.1 mA
-u_pad_vdd_east_0      east   16.1 mA                   13.9 mA
-u_pad_vdd_east_1      east   23.3 mA                   17.4 mA
-u_pad_vdd_south_0     south  11.7 mA                   10.5 mA
-VDD total                    90.1 mA                   73.6 mA
-u_pad_vss_west_0      west   12.5 mA                   10.7 mA
-u_pad_vss_north_0     north  28.5 mA                   22.0 mA
-u_pad_vss_east_0      east   14.9 mA                   11.4 mA
-u_pad_vss_south_0     south  17.5 mA                   15.0 mA
-u_pad_vss_south_1     south  16.9 mA                   14.6 mA
-VSS total                    90.3 mA                   73.7 mA
+u_pad_vdd_west_0      west   12.3 mA                   9.6 mA
+u_pad_vdd_north_0     north  15.0 mA                   11.1 mA
+u_pad_vdd_east_0      east   11.1 mA                   9.2 mA
+u_pad_vdd_east_1      east   16.3 mA                   10.9 mA
+u_pad_vdd_south_0     south  8.9 mA                    7.8 mA
+VDD total                    63.6 mA                   48.6 mA
+u_pad_vss_west_0      west   9.7 mA                    8.0 mA
+u_pad_vss_north_0     north  19.6 mA                   13.7 mA
+u_pad_vss_east_0      east   10.2 mA                   7.1 mA
+u_pad_vss_south_0     south  12.6 mA                   10.5 mA
+u_pad_vss_south_1     south  11.6 mA                   9.6 mA
+VSS total                    63.7 mA                   48.9 mA
 ===================== ====== ========================= =========================
 
 These are static currents, averaged over each run and scaled by 1.25. They do not include the current drawn within
-a clock cycle. At these currents the drops are 6.23 mV (VDD) and 7.38 mV (VSS) in the sustained run and 4.17 mV
-and 5.94 mV in the BIST run, against 24 mV per rail. The eighth pass sign-off's power analysis of the sustained
-run gives 104.69 mW at typical. Of that, its typical-only model of the four unconnected reserved pads takes
-32.96 mW (8.24 mW each), so the core's share is about 72 mW. The command's static drop, with the pads' current left
-out, is 3.63 mV (VDD) and 5.28 mV (VSS).
+a clock cycle. At these currents the drops are 3.95 mV (VDD) and 4.90 mV (VSS) in the sustained run and 3.06 mV
+and 3.28 mV in the BIST run, against 24 mV per rail. The highest current density in the sustained run is on the
+Metal1 rails, 39.3% (VDD) and 36.8% (VSS) of the DC limit against 70%. Pad straps, rings, straps and vias stay
+at or below 10.3%.
+
+The fourteenth pass sign-off's power analysis of the sustained run gives 79.30 mW at typical. Of that, its
+typical-only model of the four unconnected reserved pads takes 32.96 mW (8.24 mW each) and the signal pads
+0.12 mW, which leaves 46.23 mW for the core. The IR script's 56.1 mW is 9.9 mW higher. Its RTL run annotates
+13,046 pins of the netlist and the timer propagates activity to the rest, while the sign-off annotates every pin
+from its own run of the bench, so the currents and drops above rest on the higher of the two figures. The
+sign-off's own static drop, with ideal supplies at the five pads of each rail and the pads' current left out, is
+2.63 mV (VDD) and 2.88 mV (VSS).
 
 IOVDD and IOVSS feed only the pad ring, and neither run analyses them. Their load is the output switching estimated
 in the previous section.
@@ -258,27 +261,28 @@ synchronizers pass ``core_rst_n`` straight through, and ``ho_data[7:0]`` carry t
 also at 1 the chains shift. Capture is the same with ``scan_en`` at 0.
 
 ============================ ==========================================================================
-item                         value (eighth pass netlist)
+item                         value (fourteenth pass netlist)
 ============================ ==========================================================================
-chains                       8, five of 1,223 flip-flops and three of 1,222 (9,781 in all)
+chains                       8, six of 1,237 flip-flops and two of 1,236 (9,894 in all)
 scan input and output        chain n from hi_data[n] to ho_data[n]
-lockup latches               6 (2 each in chains 0, 1 and 7), transparent while the clock is low
+lockup latches               6 (4 in chain 0 and 2 in chain 7), transparent while the clock is low
 shift and capture clock      core_clk, up to 20 MHz (50 ns)
-one full load                1,223 shift cycles, 61.15 us at 20 MHz
+one full load                1,237 shift cycles, 61.85 us at 20 MHz
 tester timing in the SDC     inputs 2 to 20 ns after the core_clk rise, outputs sampled 20 ns before
                              the next rise, 5 pF on the outputs
 ============================ ==========================================================================
 
-The project's scan shift simulation of the eighth pass netlist passed every chain at its full length. The
-sign-off meets setup in shift and capture with 21.1 ns of slack, and hold with 0.097 ns at fast (0.143 ns at
-slow).
+The project's scan shift simulation of the fourteenth pass netlist passed every chain at its full length. The
+fourteenth pass sign-off meets setup in shift and capture with 21.325 ns of slack (slow, into ho_data[5]), and
+hold with 0.072 ns at fast (0.228 ns at slow).
 
 Memory BIST runs in the functional mode and is started by a BIST packet on the host link (TYPE 0x03, one FLAGS
 byte). It tests the nine macros at speed, three at a time, and takes about 60 us. The chip answers with a BIST
 report of RESULT, BIST_FAIL0 and BIST_FAIL1, and the same status stays readable in registers 0x21 to 0x23. The
 interface note (section Memory BIST) gives the bit of each macro and the self-test setting, which makes every macro
-fail on a good chip. The BIST runs of the bench passed on the final netlist from four start states in the eighth
-pass sign-off, and the project's own BIST simulation of that netlist passed on all nine macros.
+fail on a good chip. The BIST runs of the bench passed on the final netlist from four start states in the
+fourteenth pass sign-off. The project's own BIST simulation of that netlist passed on all nine macros, and with the
+self-test setting it reported every macro as failing.
 
 Estimates
 ---------
@@ -294,26 +298,39 @@ The following figures rest on models rather than on full sign-off data, and we t
 - The kit's extraction rules are nominal. Sign-off takes the slow and fast parasitics as 1.12 and 0.88 times the
   nominal capacitance.
 - The IOVDD currents above come from the pad's Liberty tables. No run analyses the I/O supplies.
-- The straps at 40 um pitch were judged on a vectorless current-density trial in the sixth pass. That trial was
-  not taken, and none of its figures is used here.
+- The IR script's solver ties each cell pin to its rail at 1 mohm, which bridges the rail, so the rail current
+  densities above are not a proven bound.
+- The IR and clock-path transition scripts read the kit's standard-cell Liberty (release 0.1.4), while sign-off and
+  ``scripts/port_timing.tcl`` read the flow platform's copy (release 0.1.3), whose pin capacitances differ. The
+  effect on their figures has not been measured.
 
 Open items
 ----------
 
-The ninth pass sign-off (release 1.1, variant ``eco3``) met setup, hold and the clock-pin slew in every mode and
-corner, along with the electrical limits, DRC and LVS: setup with 0.071 ns at slow, hold with 0.086 ns at fast, and
-the worst register clock pin at 133.22 ps at typical against 150 ps. The project's own clock-path transition check,
-open in release 1.0 (0.310 ns at slow on nine clock-tree pins), passes on it: no clock-tree pin is over 0.23 ns in
-any mode, the worst being 0.212 ns at slow. One item remains, from a probe outside sign-off:
+The fourteenth pass sign-off met setup, hold and the clock-pin slew in every mode and corner, along with the
+electrical limits, DRC and LVS: setup with 0.107 ns at slow, hold with 0.072 ns at fast, and the worst register
+clock pin at 103.5 ps at typical against 150 ps. The project's own clock-path transition check passes on it, with
+no clock-tree pin over 0.23 ns in any mode and the worst at 0.211 ns at slow (``u_pad_smp_clk``). These items
+remain open:
 
 ========================== ============================================== ==========================================
 item                       finding                                        effect at integration
 ========================== ============================================== ==========================================
-antenna, stricter deck     one net (``net15797``, Metal1 to Metal4) into  none at the pins; sign-off's antenna
-(probe, not sign-off)      ``u_ring0`` ``A_ADDR[6]`` at a cumulative      check passes it. Over the 220 that may
-                           ratio of 221.2 against 200, on the ninth       stand on this probe, so the next base puts
-                           pass's GDS as on the eighth                    a diode at the SRAM pin
-                                                                          (``runs/antenna_strict.rst``)
+antenna, stricter deck     not run on the fourteenth pass's GDS. On       none at the pins, and sign-off's antenna
+(probe, not sign-off)      release 1.1's GDS it marks one net             check passes the layout. The flow places
+                           (``net15797``, Metal1 to Metal4) into          diodes at long SRAM address nets, but
+                           ``u_ring0`` ``A_ADDR[6]`` at a cumulative      the net is not known to be below 220
+                           ratio of 221.2 against 200, over the 220 that  until the probe is run on this GDS (run
+                           may stand on this probe                        record "Antenna probe with a stricter
+                                                                          deck")
+clean rebuild              the routed base was built with the flow of     the layout is not a release. The views
+                           fbfcb19 and the ECO rounds with that of        and the package set come from this build
+                           88b1f7d, both the same as the head's for
+                           those stages. No clean checkout of the head
+                           has been rebuilt in one ``make signoff``
+setup margin               0.107 ns at slow beyond the SDC's 200 ps       none at the pins. core_clk must keep to
+                           uncertainty, from channel 8's code position    its 7.2087 ns period
+                           into its carrier accumulator
 ========================== ============================================== ==========================================
 
 Hand-off views
@@ -346,10 +363,10 @@ view                                   contents, and what it leaves out
                                        GDS fill is not in it
 ``brx_chip_<mode>.sdc``                func, bist, shift and capture, written back by OpenROAD after reading
                                        the mode's file. func and bist are large, because the bound on the scan
-                                       inputs names about 9,300 pins
+                                       inputs names 9,954 scan data pins
 ====================================== =========================================================================
 
 No kit document gives a current rating for the supply pads. The package's power report therefore gives a metal
 limit from the pad's supply pin at its bond-pad edge and the technology LEF's DC current densities (2,730 mA per
-pad, the worst pad at about 1% of it). That is not a pad or bond-wire rating, and the package team should apply
-its own.
+pad, the worst pad, u_pad_vss_north_0, at 0.7% of it at 1.25 times peak). That is not a pad or bond-wire rating,
+and the package team should apply its own.
