@@ -103,8 +103,8 @@ DRC and router markers    0                   0
 ========================= =================== ==================
 
 The own checks did not finish: the end of the session stopped them while the activity simulation was being
-built. Two of them were run later on a copy of the eco3 database and sign-off's extraction of it. The IR check of
-the sustained run passed (3.96 mV VDD and 4.93 mV VSS at 1.25 x, VDD rail by via stacks 30.6%), and the clock-path
+built. Two of them were run later on a copy of the eco3 database, each with the extraction that ``make own-checks``
+gives it. The IR check of the sustained run passed (3.96 mV VDD and 4.93 mV VSS at 1.25 x, VDD rail by via stacks 30.6%), and the clock-path
 transition check passed in func and bist at slow (worst 0.211 ns). The others were not run on this layout.
 
 RTL checks of the head
