@@ -316,13 +316,11 @@ remain open:
 ========================== ============================================== ==========================================
 item                       finding                                        effect at integration
 ========================== ============================================== ==========================================
-antenna, stricter deck     not run on the fourteenth pass's GDS. On       none at the pins, and sign-off's antenna
-(probe, not sign-off)      release 1.1's GDS it marks one net             check passes the layout. The flow places
-                           (``net15797``, Metal1 to Metal4) into          diodes at long SRAM address nets, but
-                           ``u_ring0`` ``A_ADDR[6]`` at a cumulative      the net is not known to be below 220
-                           ratio of 221.2 against 200, over the 220 that  until the probe is run on this GDS (run
-                           may stand on this probe                        record "Antenna probe with a stricter
-                                                                          deck")
+antenna, stricter deck     six pairs of gates at cumulative ratios of     none at the pins, and sign-off's antenna
+(probe, not sign-off)      200.3 to 211.4 against 200 on the fourteenth   check passes the layout. The ratios are
+                           pass's GDS, the worst inside ``u_nc1`` (Metal1 under the 220 that may stand on this
+                           to Metal4). Release 1.1's net at 221.2 does    probe (run record "Antenna probe with a
+                           not recur                                      stricter deck")
 clean rebuild              the routed base was built with the flow of     the layout is not a release. The views
                            fbfcb19 and the ECO rounds with that of        and the package set come from this build
                            88b1f7d, both the same as the head's for

@@ -71,4 +71,23 @@ gates at (um)       cumulative layers over the rest (ratio)
 (1405.6, 573.3)     200.0      Metal3 182.5, Metal2 13.6
 =================== ========== ==================================================
 
-The final layout of release 1.2 has not been probed yet.
+Fourteenth pass
+---------------
+
+The fourteenth pass's final GDS (``eco3``, ``build/views/brx_chip.gds``), with the same deck at 3 threads: 29 min
+32 s and 3.6 GB. There are twelve markers in six pairs, and none is over 220. ``net15797``'s marker at 221.2 does
+not recur:
+
+===================== ========== ================================================ ===============================
+gates at (um)         cumulative layers over the rest (ratio)                     inside
+===================== ========== ================================================ ===============================
+(1875.9, 2184.3)      211.4      Metal4 145.9, Metal2 60.8                        ``u_nc1``
+(846.7, 494.7)        202.1      Metal3 184.2, Metal2 17.0                        ``u_surv``
+(902.9, 494.7)        202.1      Metal3 184.2, Metal2 17.1                        ``u_surv``
+(1711.1, 1676.7)      200.5      Metal4 172.4, Metal3 17.2, Metal2 10.2           ``fanout36646`` (sg13g2_buf_2)
+(1198.7, 1404.4)      200.5      Metal2 185.6, Metal3 9.6, Metal4 4.4             ``_54819_`` (sg13g2_mux2_1)
+(1629.7, 1711.0)      200.3      Metal4 197.9                                     ``fanout34702`` (sg13g2_buf_1)
+===================== ========== ================================================ ===============================
+
+The cell or macro named is the one whose outline holds the marked gates, found in a session on the final
+database. The markers inside the two macros lie in their own layout behind an input pin.

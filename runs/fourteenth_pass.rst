@@ -121,3 +121,6 @@ back (``brx_chip.v``: 51,362 cells) and the package's power step passed, with th
 0.7% of its metal limit. The pad map did not change. The spare-cell table lists 60 groups of ten cells.
 ``make check-floorplan`` on the placed database passed 19 of 19 items (8 scan chains of 1,236 to 1,237
 flip-flops, 53.7% utilization).
+
+The stricter antenna probe (record "Antenna probe with a stricter deck", section Fourteenth pass) ran on the
+view's GDS. It marks six pairs of gates at 200.3 to 211.4, none over the 220 that may stand on it.

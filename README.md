@@ -138,9 +138,9 @@ fill and decap out. Sign-off's cell area of the final layout (1,135,890 um2) giv
   routed clock path; the sign-off power gives 33.08 mW of its 79.30 mW to the four unconnected reserved pads'
   typical-only model; the gate-level BIST run has no timing; a
   stricter copy of the kit's antenna deck, which counts a driver as protection only on the layers that join it to
-  the gate, marks one net (`net15797`) into `u_ring0`'s `A_ADDR[6]` at a cumulative ratio of 221.2 against 200 on
-  release 1.1's GDS, as on release 1.0's, which is over the 220 that may stand on that probe and which sign-off's
-  deck passes; its fix, a diode at the SRAM pin, is in the release 1.2 flow (`runs/antenna_strict.rst`); release
+  the gate, marks six pairs of gates on the fourteenth pass's GDS at cumulative ratios of 200.3 to 211.4 against
+  200, under the 220 that may stand on that probe, where release 1.1's GDS had one net at 221.2 that the release
+  1.2 flow's diodes at the SRAM pins remove; sign-off's deck passes both (`runs/antenna_strict.rst`); release
   1.1 was placed without timing and carries no decap, which only the release 1.2 flow changes; no kit
   document rates the supply pads' current; logic cells are 7.6% over the planned 32,000. In the RTL: a host reset before the host reads a core reset's NOTICE drops that NOTICE, so the
   next one carries bit 1 alone (review R41, open; the interface note says how a host tells the core reset); no
