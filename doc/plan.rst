@@ -838,8 +838,10 @@ The cells that the flow adds are reduced at their causes:
   low, and the groups stay out of the scan chains. They count in utilization, not in the logic cells.
 - Decap: before detailed routing, in the 40 um tiles whose static drop in the flow's own analysis of the VDD
   grid, fed at the pads, is within 60% of the worst, to half of their free row area. The drop limits are static,
-  so decap serves the supply's dynamic droop, which no check measures, and it must leave the static drop and the
-  ECO's legalization as they were.
+  so decap serves the supply's dynamic droop, which no check measures, and it must leave the static drop as it
+  was. The decap is locked through the ECO rounds, so each new or resized cell of a round takes the place of the
+  nearest decap cells within 20 um before legalization. Without that room the legalizer moved a round's cells up
+  to 211 um beside the channel bank, and a useful-skew buffer's delay grew with its wire.
 - Antennas: the SRAM abstracts leave out the macro's own metal on each input pin, which is worth a ratio of about
   55 against the limit of 200, so the flow's antenna check cannot see those nets. A diode goes beside every SRAM
   address and control input whose net spans more than 100 um, before global routing.
