@@ -321,11 +321,10 @@ antenna, stricter deck     six pairs of gates at cumulative ratios of     none a
                            pass's GDS, the worst inside ``u_nc1`` (Metal1 under the 220 that may stand on this
                            to Metal4). Release 1.1's net at 221.2 does    probe (run record "Antenna probe with a
                            not recur                                      stricter deck")
-clean rebuild              the routed base was built with the flow of     the layout is not a release. The views
-                           fbfcb19 and the ECO rounds with that of        and the package set come from this build
-                           88b1f7d, both the same as the head's for
-                           those stages. No clean checkout of the head
-                           has been rebuilt in one ``make signoff``
+clean rebuild              a clean clone of 58b6d3c rebuilt every stage's the layout is not a release. The views
+                           database up to the final variant identical to  and the package set come from the first
+                           this layout's. Its own sign-off and own checks build
+                           have not been run
 setup margin               0.107 ns at slow beyond the SDC's 200 ps       none at the pins. core_clk must keep to
                            uncertainty, from channel 8's code position    its 7.2087 ns period
                            into its carrier accumulator

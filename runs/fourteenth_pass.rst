@@ -5,8 +5,8 @@ The fourteenth pass is the thirteenth pass's build (``runs/thirteenth_pass.rst``
 three ECO rounds run again on the same routed base. The clone was pulled to 88b1f7d, which makes room for each new
 cell of an ECO round before legalization, and ``make signoff NUM_CORES=8`` was started in it on 2026-12-27 at
 15:31. The content stamps took it up at the first ECO round, since no source of an earlier stage had changed.
-Every stage before the ECO is the thirteenth pass's, and its flow files have the same content at the head, so a
-clean build of the head repeats them at eight threads. That rebuild has not been run.
+Every stage before the ECO is the thirteenth pass's, and its flow files have the same content at the head. A clean
+rebuild of the head repeated every database of the layout (section Clean rebuild).
 
 Cause
 -----
@@ -124,3 +124,21 @@ flip-flops, 53.7% utilization).
 
 The stricter antenna probe (record "Antenna probe with a stricter deck", section Fourteenth pass) ran on the
 view's GDS. It marks six pairs of gates at 200.3 to 211.4, none over the 220 that may stand on it.
+
+Clean rebuild
+-------------
+
+A fresh clone of 58b6d3c with an empty build folder ran ``make signoff NUM_CORES=8`` from 17:45 (``make place``
+first, then ``make signoff``). Each stage's database was compared with this pass's by its SHA-256 sum, and the
+GDS files after their date fields were cleared:
+
+- Synthesis, floorplan, scan, grid, placement, the tree and both hold stages, the routed base and its finished
+  database, netlist and DEF are identical. The global-routing database differs in its binary, but its DEF and its
+  log are the same, and the routed database after it is identical.
+- The flow's SPEF of the base and sign-off's extraction of the base at the three corners differ only in their date
+  line.
+- Every ECO round's routed and finished database and netlist are identical, and so are the merged and final GDS
+  of all three rounds, eco3's final GDS (with seal ring and fill) among them.
+
+The rebuild's sign-off had started at 20:38 and was still running when this record was written, so the rebuild
+has no verdict of its own.

@@ -15,9 +15,10 @@ The main line is signed off on the fourteenth pass (`runs/fourteenth_pass.rst`),
 receiver and host-link repairs using the flow of release 1.2. The sign-off command gives `SIGNOFF PASS` on its final
 variant (28 checks passed, six not applicable), and every own check passes. That layout was built at eight threads
 in one clone, the stages up to the routed base with the flow of fbfcb19 and the three ECO rounds with the flow of
-88b1f7d. Both have the same content as the head's for those stages. A clean checkout of the head has not yet been
-rebuilt from an empty build folder, so the layout is not a release. Releases 1.0 and 1.1 are rebuilt from their
-own commits.
+88b1f7d. Both have the same content as the head's for those stages. A clean clone of 58b6d3c rebuilt it at eight
+threads from an empty build folder, and every stage's database up to the final variant came out identical
+(`runs/fourteenth_pass.rst`, Clean rebuild). That rebuild's own sign-off and own checks have not been run, so the
+layout is not yet a release. Releases 1.0 and 1.1 are rebuilt from their own commits.
 
 ## Releases
 
@@ -87,8 +88,9 @@ fill and decap out. Sign-off's cell area of the final layout (1,135,890 um2) giv
   control nets, repairs once more at global routing, gates the SRAM read-data registers (specification, sections
   "Clock tree and power" and "RTL freeze"), and makes room for the ECO's new cells among the decap. Its aim is a
   core power of at most 57.5 mW in the sustained run, against 71.8 mW in release 1.1. The fourteenth pass gives
-  46.23 mW, sign-off's 79.30 mW less its pad group. The release is cut once a clean checkout of the head rebuilds
-  that layout in one `make signoff`, which has not been run.
+  46.23 mW, sign-off's 79.30 mW less its pad group. The release is cut once a clean checkout's `make signoff` runs
+  to its end with `SIGNOFF PASS` and every own check, and `signoff run --release` passes. The clean rebuild so far
+  repeats the layout up to its final database but has not reached its sign-off.
 - Closed: specification, interface and review table; reference model and cases; RTL at full size, frozen with the
   outline; the bench with coverage and the mutant bars; the noise-alone run (no report on noise may pass its CRC);
   memory BIST on the routed netlist; hand-off views and the package set (`make views`, `make package`);
