@@ -62,7 +62,9 @@ export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 
 # POWER GRID
 export RING_WIDTH = 20
-export RING_SPACING = 4
+# The kit's TopMetal2 rule TM2.bR wants 5 um beside a line wider than 5 um over a run of more than 50 um,
+# which the north and south ring sides are.
+export RING_SPACING = 5
 export RING_CORE_OFFSET = 6
 export STRAP_WIDTH = 5
 # Rails carried 78% of Metal1's DC limit between straps 100 um apart in the sustained run.

@@ -225,6 +225,51 @@ add_pdn_connect -grid pad_links -layers {Metal5 TopMetal1}
 add_pdn_connect -grid pad_links -layers {TopMetal1 TopMetal2}
 pdngen
 
+# The pass with only the drawn shapes also takes the pins of the pads and bond pads on
+# the supply nets as its own, and puts its via arrays over them on a grid of its own. In
+# the GDS these overlap the pads' own TopVia1 and TopVia2 arrays, and the merged cuts
+# break the kit's TopVia1 and TopVia2 width and space rules (TV1.a, TV1.b, TV2.a). The
+# pads join their supply rails inside, and the straps land on a pad pin on the strap's own
+# layer, so every via outside the ring's outer edge goes.
+set ring_box [list [ring_edge VDD west] [ring_edge VDD south] [ring_edge VDD east] [ring_edge VDD north]]
+set ring_gap [expr {round($::env(RING_WIDTH) * [$tech getDbUnitsPerMicron])}]
+lassign $ring_box ring_x0 ring_y0 ring_x1 ring_y1
+set ring_x0 [expr {$ring_x0 - $ring_gap}]
+set ring_y0 [expr {$ring_y0 - $ring_gap}]
+set ring_x1 [expr {$ring_x1 + $ring_gap}]
+set ring_y1 [expr {$ring_y1 + $ring_gap}]
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      if {[$box xMin] >= $ring_x0 && [$box xMax] <= $ring_x1 && [$box yMin] >= $ring_y0 && [$box yMax] <= $ring_y1} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "Via arrays removed outside the ring: $removed"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isPad] && [[$inst getMaster] getType] ne "COVER"} {
+    continue
+  }
+  set pad [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box xMax] > [$pad xMin] && [$box xMin] < [$pad xMax] && [$box yMax] > [$pad yMin] && [$box yMin] < [$pad yMax]} {
+          error "via array of $net_name over [$inst getName]"
+        }
+      }
+    }
+  }
+}
+
 # CHECKS
 # Cells are not placed yet, so only the grid itself is checked here.
 foreach net {VDD VSS} {

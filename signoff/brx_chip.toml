@@ -94,7 +94,7 @@ sources.VSS = [
   ["Metal5", 2336.00, 1626.00],
   ["Metal5", 309.00, 623.00],
   ["TopMetal1", 1960.00, 2336.00],
-  ["TopMetal1", 2148.00, 309.00],
+  ["TopMetal1", 2173.00, 309.00],
   ["TopMetal1", 758.00, 309.00],
 ]
 
