@@ -230,6 +230,31 @@ include flow/gate_bist.mk
 
 own-checks: ir-sustained ir-bist clock-slew four-state scan-shift route-layers gate-bist
 
+# PAD-RING PROBE
+# The kit's main and extra DRC rules on a cut of the pad ring, the bond pads and the core ring
+# (scripts/drc_padring.py): sign-off leaves the extra rules out at this size and reads no cut
+# inside a pad. It is a probe, not one of the own checks: the kit's bond pad against the kit's
+# I/O cells breaks recommended pad rules that no setting of this flow mends (README, Known
+# issues), so it fails on every layout of this pad ring, and its markers are read by rule. Its case checks the check: two overlapping TopVia1 cuts in the band must fail
+# it (status 1) with a TV1.a marker (make drc-padring-case).
+PYTHON_EXE ?= python3
+PADRING_OUT ?= build/own/drc_padring
+PADRING_THREADS ?= 4
+.PHONY: drc-padring
+drc-padring: $(FINAL).odb $(FINAL).gds
+	mkdir -p $(PADRING_OUT)
+	PADRING_ODB=$(FINAL).odb PADRING_BOXES=$(PADRING_OUT)/boxes.txt \
+	  openroad -exit -no_splash -threads 1 scripts/drc_padring.tcl
+	$(PYTHON_EXE) scripts/drc_padring.py $(FINAL).gds brx_chip $(PADRING_OUT)/boxes.txt \
+	  --out $(PADRING_OUT)/run --threads $(PADRING_THREADS)
+
+.PHONY: drc-padring-case
+drc-padring-case:
+	$(PYTHON_EXE) scripts/drc_padring_case.py $(PADRING_OUT)/case
+	status=0; $(PYTHON_EXE) scripts/drc_padring.py $(PADRING_OUT)/case/bad.gds brx_chip $(PADRING_OUT)/case/boxes.txt \
+	  --out $(PADRING_OUT)/case/run --threads 2 || status=$$?; \
+	  test $$status -eq 1 && grep -q '^TV1.a,' $(PADRING_OUT)/case/run/markers.csv
+
 ir-sustained: $(FINAL).odb $(WORKLOAD_ACTIVITY)
 	IR_WORKLOAD=sustained IR_ODB=$(FINAL).odb IR_SPEF=$(wildcard $(FINAL).spef) \
 	  IR_ACTIVITY=$(WORKLOAD_ACTIVITY) IR_SCOPE=$(ACTIVITY_SCOPE) $(OWN_OPENROAD) scripts/ir_em.tcl

@@ -7,13 +7,15 @@ figure, buffers and ties aside), and runs at 138.72 MHz. It takes two beams of s
 from a down-converter and talks to a host over a byte-wide link. A receiver card carries several chips, one per
 pair of inbound beams.
 
-We give here what the package and card designers need from the block. The layout described is the fourteenth
-pass, the one that the head of the main line builds: the RTL at the head, with the receiver and host-link repairs
+We give here what the package and card designers need from the block. The head of the main line builds the
+fifteenth pass, which is the fourteenth pass with the core ring's sides 5 um apart (were 4) and no via arrays over
+the pads. Its sign-off passes (29 checks passed, five not applicable) and so does every own check. The tables below
+were read on the fourteenth pass and were not read again on the fifteenth. The fourteenth pass is the RTL at the head, with the receiver and host-link repairs
 and the mended rules of the channel bank, laid out by ``make signoff NUM_CORES=8`` with the third ECO round
 (``eco3``) as its final variant. The sign-off command, run with the configuration of f77fb68, passes every check on
 it (``SIGNOFF PASS``, 28 checks passed and six not applicable), and every one of the project's own checks passes.
-The views, the pad map and the package set in ``build/`` are made from that layout by ``make views package``, and
-the board timing at the pins by ``make port-timing``. Release 1.1 (the ninth pass, commit 00b5f5f) is a release of
+The views, the pad map and the package set in ``build/`` are made by ``make views package`` from the layout that
+a build of the head holds, and the board timing at the pins by ``make port-timing``. Release 1.1 (the ninth pass, commit 00b5f5f) is a release of
 its own, and its layout is described by these notes at that commit. What remains open is listed under Open items.
 Pins, packets and registers are specified in the Ngauruhoe-BRX interface note.
 
@@ -187,7 +189,7 @@ falling one. These are estimates from the Liberty tables, not the result of a ru
 Supplies
 --------
 
-The core supply pads feed a core ring of VDD (outer) and VSS (inner), 20 um wide, on TopMetal1 on the west and east
+The core supply pads feed a core ring of VDD (outer) and VSS (inner), 20 um wide and 5 um apart, on TopMetal1 on the west and east
 sides and on TopMetal2 on the north and south. Each pad joins the ring through a strap of its own. The table gives
 each pad's current from the project's IR script on the fourteenth pass, at 1.25 times the core power of the
 sustained run (the specification's peak load) and of the memory BIST run. The script analyses the power of the
@@ -321,10 +323,13 @@ antenna, stricter deck     six pairs of gates at cumulative ratios of     none a
                            pass's GDS, the worst inside ``u_nc1`` (Metal1 under the 220 that may stand on this
                            to Metal4). Release 1.1's net at 221.2 does    probe (run record "Antenna probe with a
                            not recur                                      stricter deck")
-clean rebuild              a clean clone of 58b6d3c rebuilt every stage's the layout is not a release. The views
-                           database up to the final variant identical to  and the package set come from the first
-                           this layout's. Its own sign-off and own checks build
-                           have not been run
+pad rules of the kit      the kit's bond pad against the kit's I/O       none on the function. Recommended rules;
+(probe, not sign-off)      cells breaks the recommended rules Pad.fR      a bond pad of the project's own, or pads
+                           (metal exit 3 um, 7 recommended), Pad.kR       set further out, would mend them (README,
+                           (TopVia2 under the opening) and Pad.d1R        Known issues)
+                           (opening 8.1 um from Activ, 11.2 recommended)
+release                    ``signoff run --release`` has not been run on  the layout is not a release
+                           the fifteenth pass
 setup margin               0.107 ns at slow beyond the SDC's 200 ps       none at the pins. core_clk must keep to
                            uncertainty, from channel 8's code position    its 7.2087 ns period
                            into its carrier accumulator

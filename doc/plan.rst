@@ -743,8 +743,9 @@ TopMetal1 and TopMetal2.
 Power grid
 ----------
 
-- A core ring of VDD (outer) and VSS (inner), 20 um wide at 4 um spacing and 6 um from the core, on TopMetal1 on
-  the west and east sides and TopMetal2 on the north and south.
+- A core ring of VDD (outer) and VSS (inner), 20 um wide at 5 um spacing and 6 um from the core, on TopMetal1 on
+  the west and east sides and TopMetal2 on the north and south. The kit's recommended rule TM2.bR wants 5 um
+  beside a TopMetal2 line wider than 5 um over a run of more than 50 um.
 - Straps of TopMetal1 (vertical) and TopMetal2 (horizontal), 5 um wide at an 80 um pitch, stopping at the keep-out.
   At 100 um the Metal1 rails carried 78% of their DC limit between straps in the sustained run.
 - Metal1 rails on every row, joined to TopMetal1 by via stacks.
@@ -753,7 +754,11 @@ Power grid
 - One strap from each of the ten core supply pads to its ring, drawn as parallel lines of at most 28 um, 5 um
   apart, since the kit wants a slit in any Metal5 or top-metal line over 30 um wide. VDD links run on TopMetal2,
   VSS links on Metal5 (west and east) or TopMetal1 (north and south). They are drawn after the ring, because the grid generator
-  cuts its ring around shapes that already exist, and a second pass adds their vias.
+  cuts its ring around shapes that already exist, and a second pass adds their vias. That pass also takes the
+  supply pins of the I/O cells and bond pads as its shapes, so every via it puts outside the ring's outer edge is
+  removed: over a pad it would overlap the pad's own TopVia1 and TopVia2 cuts on a grid of its own and break the
+  kit's cut width and space rules. The pads join their rails inside, and each strap lands on a pad pin of its own
+  layer.
 
 The limit is 24 mV per rail at 1.25 times the sustained run's power, fed from the real pad positions. The sign-off
 command judges the drop at the run's own power, so its limit is 24 mV / 1.25 / 1.2 V = 1.6%. Our own script scales

@@ -42,6 +42,7 @@ twelfth, clocks held   GRT    +0.054 ns       0          -0.159 ns --       --  
 twelfth pass, sign-off GDS    +0.162 ns       0          +0.072 ns 0        0        34.4k 55%   twelfth_pass.rst
 thirteenth, sign-off   GDS    -0.618 ns       -4.74 ns   +0.072 ns 0        0        34.4k 55%   thirteenth_pass.rst
 fourteenth, sign-off   GDS    +0.107 ns       0          +0.072 ns 0        0        34.4k 55%   fourteenth_pass.rst
+fifteenth, sign-off    GDS    +0.101 ns       0          +0.071 ns 0        0        34.4k 55%   fifteenth_pass.rst
 ====================== ====== =============== ========== ========= ======== ======== ===== ===== ======================
 
 On placed rows, hold is with ideal clocks before any hold repair; sign-off rows give sign-off's worst hold over
@@ -51,5 +52,5 @@ tree stage's repair. The twelfth pass's rows are read at global route after the 
 repair, where its first try went wrong. Utilization here is the tool's own figure over the whole core; the project's
 measure, which leaves out the keep-out, is in the floorplan check.
 
-``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the fourteenth pass's
-(``signoff run --record`` at f77fb68 on its final variant, ``runs/fourteenth_pass.rst``).
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff``); the committed copy is the fifteenth pass's
+(``signoff run --record`` of 68ab4ee on its final variant, ``runs/fifteenth_pass.rst``).

@@ -9,16 +9,15 @@ reports) and `doc/design_review.rst`.
 
 ![brx_chip, fourteenth pass: the nine SRAM macros and the keep-out (red) in the 1,885 um core, inside the pad ring](runs/layout.png)
 
-The picture is made by `make readme-picture` from the final database of the fourteenth pass.
+The picture is made by `make readme-picture` from the final database of the fourteenth pass; the fifteenth pass
+differs from it only in the core ring's spacing and the vias over the pads.
 
-The main line is signed off on the fourteenth pass (`runs/fourteenth_pass.rst`), which lays out the RTL with the
-receiver and host-link repairs using the flow of release 1.2. The sign-off command gives `SIGNOFF PASS` on its final
-variant (28 checks passed, six not applicable), and every own check passes. That layout was built at eight threads
-in one clone, the stages up to the routed base with the flow of fbfcb19 and the three ECO rounds with the flow of
-88b1f7d. Both have the same content as the head's for those stages. A clean clone of 58b6d3c rebuilt it at eight
-threads from an empty build folder, and every stage's database up to the final variant came out identical
-(`runs/fourteenth_pass.rst`, Clean rebuild). That rebuild's own sign-off and own checks have not been run, so the
-layout is not yet a release. Releases 1.0 and 1.1 are rebuilt from their own commits.
+The main line is signed off on the fifteenth pass (`runs/fifteenth_pass.rst`): one `make signoff NUM_CORES=8` of
+68ab4ee in a fresh clone with an empty build folder (5 h 13 min). The sign-off command gives `SIGNOFF PASS` on its
+final variant (29 checks passed, five not applicable), and every own check passes. Its flow has the same content
+as the head's. `signoff run --release` has not been run on it, so it is not yet a release. The kit's recommended
+pad rules that the kit's bond pad breaks against the kit's I/O cells stand open (Known issues). Releases 1.0 and 1.1
+are rebuilt from their own commits.
 
 ## Releases
 
@@ -31,15 +30,16 @@ Each release is named by the main-line commit that a clean checkout rebuilds it 
 
 ## Targets
 
-Figures at the slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup uncertainty, from the fourteenth pass
-(`runs/fourteenth_pass.rst`). Sign-off figures come from its run at f77fb68 on the final variant (eco3), and own
-figures from the own-check step of the same `make signoff`. The RTL and the outline are frozen (core 1,885 um, die
+Figures at the slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup uncertainty, from the fifteenth pass
+(`runs/fifteenth_pass.rst`). Sign-off figures come from its run on the final variant (eco3), and own figures from
+the own-check step of the same `make signoff`. The utilization row is the fourteenth pass's
+(`runs/fourteenth_pass.rst`), since `make utilization` was not run on the fifteenth. The RTL and the outline are frozen (core 1,885 um, die
 2,645 um). The specification's section "RTL freeze" lists each change made since, with its reason.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, sign-off (func and bist, slow) | no negative slack | +0.107 ns (func typical +2.692 ns, fast +3.488 ns) | sign-off |
-| hold, sign-off, every mode and corner | no negative slack | +0.072 ns worst (fast); shift and capture +0.228 ns at slow | sign-off |
+| core clock, sign-off (func and bist, slow) | no negative slack | +0.101 ns (func typical +2.684 ns, fast +3.488 ns) | sign-off |
+| hold, sign-off, every mode and corner | no negative slack | +0.071 ns worst (fast); shift and capture +0.226 ns at slow | sign-off |
 | clock-pin slew at typical | 150 ps | 103.5 ps worst, none over | sign-off |
 | electrical (slew, capacitance, fanout) | kit and SDC limits | pass, 37 of 37 | sign-off |
 | cycles per sample, sustained run | at most 17 | 17 | sign-off, bench `workload` |
@@ -47,11 +47,12 @@ figures from the own-check step of the same `make signoff`. The RTL and the outl
 | logic cells | about 32,000 | 34,436 at NUM_CHANNELS = 10 (see Status) | sign-off figure |
 | core utilization, standard cells and macros over the core less the keep-out | 52% | 53.7% at placement (cells 1,038,229 um2, macros 819,380 um2, core less keep-out 3,457,421 um2; band 50 to 54%); 56.5% on the final layout | `make check-floorplan` at placement, `make utilization` on the final database |
 | die area | at most 6,996,100 um2 (locked goal) | 6,996,025 um2 (2,645 um square) | sign-off |
-| power, sustained run (typical) | -- | 79.30 mW, of which 33.08 mW is the four unconnected reserved pads' model and 46.23 mW the core | sign-off |
+| power, sustained run (typical) | -- | 79.31 mW, of which 33.08 mW is the four unconnected reserved pads' model and 46.24 mW the core | sign-off |
 | static IR drop at 1.25 x power | 24 mV per rail | sustained 3.95 mV VDD, 4.90 mV VSS; BIST 3.06 / 3.28 mV | own script |
 | supply current density | 70% of the DC limit | rail 39.3% VDD, 36.8% VSS; by via stacks 30.7% / 31.1% (maps in `runs/ir/`) | own script |
 | clock-path transition (own script) | 0.23 ns | none over in any mode; worst 0.211 ns at slow, 0.147 ns typical, 0.119 ns fast | own script |
 | DRC, including global density | no marker | none | sign-off |
+| DRC of the pad ring, the kit's main, recommended and extra rules | no marker | see Known issues | `make drc-padring` (probe) |
 | LVS, routing, antennas | clean | clean | sign-off |
 | crossings | every crossing listed and bounded | 18 of 18 | sign-off |
 | gate-level simulation | every run, both netlists, random starts | 22 of 22 | sign-off |
@@ -68,7 +69,7 @@ fill and decap out. Sign-off's cell area of the final layout (1,135,890 um2) giv
 
 ## Status
 
-- Signed off: the fourteenth pass (`runs/fourteenth_pass.rst`). The sign-off command passes every check on it,
+- Signed off: the fifteenth pass (`runs/fifteenth_pass.rst`). The sign-off command passes every check on it,
   among them setup, hold and the clock-pin slew in every mode and corner, electrical, crossings, DRC with the global
   densities, LVS, routing, antennas, IR, gate-level simulation, equivalence, coverage and the mutant bars. Every own
   check passes on it: IR and current density of the sustained and BIST runs, clock-path transition in every mode
@@ -87,10 +88,9 @@ fill and decap out. Sign-off's cell area of the final layout (1,135,890 um2) giv
   adds spare cells (`doc/spare_cells.rst`, written by `make spare-doc`), decap and diodes at long SRAM address and
   control nets, repairs once more at global routing, gates the SRAM read-data registers (specification, sections
   "Clock tree and power" and "RTL freeze"), and makes room for the ECO's new cells among the decap. Its aim is a
-  core power of at most 57.5 mW in the sustained run, against 71.8 mW in release 1.1. The fourteenth pass gives
-  46.23 mW, sign-off's 79.30 mW less its pad group. The release is cut once a clean checkout's `make signoff` runs
-  to its end with `SIGNOFF PASS` and every own check, and `signoff run --release` passes. The clean rebuild so far
-  repeats the layout up to its final database but has not reached its sign-off.
+  core power of at most 57.5 mW in the sustained run, against 71.8 mW in release 1.1. The fourteenth pass gave
+  46.23 mW, sign-off's 79.30 mW less its pad group. The fifteenth pass gives 46.24 mW. The fifteenth pass is a clean checkout's `make signoff` that ran to its end
+  with `SIGNOFF PASS` and every own check; the release is cut once `signoff run --release` passes on it.
 - Closed: specification, interface and review table; reference model and cases; RTL at full size, frozen with the
   outline; the bench with coverage and the mutant bars; the noise-alone run (no report on noise may pass its CRC);
   memory BIST on the routed netlist; hand-off views and the package set (`make views`, `make package`);
@@ -127,7 +127,8 @@ fill and decap out. Sign-off's cell area of the final layout (1,135,890 um2) giv
   of the search and refiner (`tests/cases/README.rst`, Tolerances); a report outside 12 with a failed CRC counts
   as a report without a burst in the scenes that allow those; two identical bursts tracked by different channels differ by one DOPPLER unit, which the bench
   allows; the exact-decode bursts rest on soft symbols that the model assumes saturate (it has no bit-exact
-  channel); the kit's extra DRC rules are left out, as at a release of this size; an event-driven simulation resets
+  channel); the kit's extra DRC rules are left out of sign-off, as at a release of this size, and `make drc-padring` runs
+  them on the pad ring only, so the core has not been checked with them; an event-driven simulation resets
   an asynchronous-reset register only on an edge, so the bench holds the reset pins high for three sample clocks
   after power-up before they fall; the current-density check's solver ties each cell pin to the rail at 1 mohm,
   which bridges the rail, so neither rail judgement is a proven bound (`runs/ir_band.rst`); the timer in this
@@ -162,6 +163,25 @@ fill and decap out. Sign-off's cell area of the final layout (1,135,890 um2) giv
   only by a simulation of the byte FIFO and parser outside the bench; the interface's signal-to-noise figure for
   a passing CRC (4.6 dB a sample, about one burst in 2,000 failing) and its accuracy off the peak (24 and 256)
   were not measured here.
+
+## Known issues
+
+Layout faults against the kit's rules that the sign-off command does not show. The pad-ring probe (`make
+drc-padring`, `runs/fifteenth_pass.rst`) runs the kit's main rules with their recommended ones and the kit's extra
+rules on a cut of the pad ring, the bond pads and the core ring.
+
+- Mended on the fifteenth pass: brx_chip:drc:rule/TV1.a, TV1.b and TV2.a (the grid stage's via arrays over the
+  pads and bond pads, which overlapped the pads' own cuts), and brx_chip:drc:rule/TM2.bR (the core ring's TopMetal2
+  sides 4 um apart, now 5 um). The probe marks no TV1, TV2 or TM2 rule on the grid stage's GDS of the head's
+  flow; its figures on the final GDS are in the record.
+- Open, from the kit's bond pad (bondpad_70x70) placed against the kit's I/O cells, seen on the grid stage's GDS
+  of the head's flow: brx_chip:drc:rule/Pad.fR_M2 (407 markers), Pad.fR_M3, Pad.fR_M4, Pad.fR_M5 and Pad.fR_TM1
+  (67 each), Pad.fR_TM2 (91): the I/O cells' metal leaves the bond pad for 3 um before a gap, where the kit
+  recommends an exit of 7 um; Pad.kR (576, 144 in each of the four orientations of the bond pad's own cell): the
+  bond pad's own TopVia2 cuts under its opening; Pad.d1R (163): the opening stands 8.1 um from the I/O cells'
+  Activ against a recommended 11.2 um. These are recommended rules; mending them needs a bond pad of the
+  project's own with its exit metal, or pads set further out, which changes the frozen pad ring. Sign-off notes
+  the Pad.fR markers and does not count them.
 
 ## Tools
 
