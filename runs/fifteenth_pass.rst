@@ -56,12 +56,41 @@ Pad-ring probe
 ``make drc-padring`` (``scripts/drc_padring.py``) cuts from the final GDS every top-level shape and instance that
 reaches into the band between the die's edge and a box 3 um outside the core, each kept whole (of a fill array,
 the members in the band), and runs the kit's runner on it with the main rules, their recommended rules and the
-extra rules, density aside. It fails on any marker. ``make drc-padring-case`` writes two TopVia1 cuts that overlap
+extra rules, density aside. It fails on any marker. A via whose wires lie just inside the cut line can stand alone in the cut and read as
+a minimum-area fault (seen below). ``make drc-padring-case`` writes two TopVia1 cuts that overlap
 by half their width, and the probe fails on them with one TV1.a marker (seen). It is not one of the own checks,
 since the kit's bond pad against the kit's I/O cell breaks recommended pad rules on every layout of this pad ring
 (README, Known issues).
 
-Results on the final GDS are in section Pad-ring probe on the final GDS below.
+Pad-ring probe on the final GDS
+-------------------------------
+
+``scripts/drc_padring.py`` on eco3's final GDS of this pass (8 threads, run by hand with the boxes that
+``scripts/drc_padring.tcl`` wrote from its final database): FAIL, 1,509 markers of 10 rules. No TV1, TV2 or TM2
+rule is marked, TM2.bR among them; the two ring sides on TopMetal2 stand 5.0 um apart (330.78 to 350.78 and
+355.78 to 375.78 um on the south side).
+
+============ ======= ===========================================================================================
+rule         markers what
+============ ======= ===========================================================================================
+Pad.fR_M2    407     the kit's I/O cells' metal leaves the kit's bond pad for 3 um before a gap; 7 um recommended
+Pad.fR_M3    67      as Pad.fR_M2
+Pad.fR_M4    67      as Pad.fR_M2
+Pad.fR_M5    67      as Pad.fR_M2
+Pad.fR_TM1   67      as Pad.fR_M2
+Pad.fR_TM2   91      as Pad.fR_M2
+Pad.kR       576     the bond pad's own TopVia2 cuts under its opening, 144 in each of its four orientations
+Pad.d1R      163     the bond pad's opening stands 8.1 um from the I/O cells' Activ; 11.2 um recommended
+M3.d, M4.d   2 + 2   made by the cut: a Via3 at (377.28, 1206.66) and (377.28, 1508.64) reaches 0.025 um into
+                     the band while its Metal3 and Metal4 wires start 0.02 um outside it, so the via stands alone
+                     in the cut; in the whole GDS it joins its wires
+============ ======= ===========================================================================================
+
+``runs/drc_padring_fifteenth.csv`` is that run's ``markers.csv`` as ``scripts/drc_padring.py`` wrote it, with up to
+five places a rule.
+
+The pad rules are the kit's recommended rules and come from the kit's cells as the flow places them; they are the
+same counts as on the grid-stage GDS. They stand open (README, Known issues).
 
 Sign-off
 --------

@@ -52,7 +52,7 @@ the own-check step of the same `make signoff`. The utilization row is the fourte
 | supply current density | 70% of the DC limit | rail 39.3% VDD, 36.8% VSS; by via stacks 30.7% / 31.1% (maps in `runs/ir/`) | own script |
 | clock-path transition (own script) | 0.23 ns | none over in any mode; worst 0.211 ns at slow, 0.147 ns typical, 0.119 ns fast | own script |
 | DRC, including global density | no marker | none | sign-off |
-| DRC of the pad ring, the kit's main, recommended and extra rules | no marker | see Known issues | `make drc-padring` (probe) |
+| DRC of the pad ring, the kit's main, recommended and extra rules | no marker | 1,509 markers of 10 rules: the kit's recommended pad rules at its bond pads (1,505) and 4 made by the cut; no TV1, TV2 or TM2 marker (Known issues) | `make drc-padring` (probe) |
 | LVS, routing, antennas | clean | clean | sign-off |
 | crossings | every crossing listed and bounded | 18 of 18 | sign-off |
 | gate-level simulation | every run, both netlists, random starts | 22 of 22 | sign-off |
@@ -172,10 +172,9 @@ rules on a cut of the pad ring, the bond pads and the core ring.
 
 - Mended on the fifteenth pass: brx_chip:drc:rule/TV1.a, TV1.b and TV2.a (the grid stage's via arrays over the
   pads and bond pads, which overlapped the pads' own cuts), and brx_chip:drc:rule/TM2.bR (the core ring's TopMetal2
-  sides 4 um apart, now 5 um). The probe marks no TV1, TV2 or TM2 rule on the grid stage's GDS of the head's
-  flow; its figures on the final GDS are in the record.
-- Open, from the kit's bond pad (bondpad_70x70) placed against the kit's I/O cells, seen on the grid stage's GDS
-  of the head's flow: brx_chip:drc:rule/Pad.fR_M2 (407 markers), Pad.fR_M3, Pad.fR_M4, Pad.fR_M5 and Pad.fR_TM1
+  sides 4 um apart, now 5 um). The probe marks no TV1, TV2 or TM2 rule on the fifteenth pass's final GDS.
+- Open, from the kit's bond pad (bondpad_70x70) placed against the kit's I/O cells, on the fifteenth pass's final
+  GDS (1,509 markers of 10 rules in all, four of them made by the cut, as the record says): brx_chip:drc:rule/Pad.fR_M2 (407 markers), Pad.fR_M3, Pad.fR_M4, Pad.fR_M5 and Pad.fR_TM1
   (67 each), Pad.fR_TM2 (91): the I/O cells' metal leaves the bond pad for 3 um before a gap, where the kit
   recommends an exit of 7 um; Pad.kR (576, 144 in each of the four orientations of the bond pad's own cell): the
   bond pad's own TopVia2 cuts under its opening; Pad.d1R (163): the opening stands 8.1 um from the I/O cells'
