@@ -9,10 +9,11 @@ changed as below; every other source of the flow has the same content.
 Faults in the fourteenth pass's GDS
 -----------------------------------
 
-A run of the kit's decks on a cut of the fourteenth pass's GDS found the kit's cut rules TV1.a, TV1.b and TV2.a
-broken all round the pad ring, and the recommended rule TM2.bR broken twice, at (1322.40, 353.78) and
-(1322.40, 2292.22). Sign-off passes that GDS: it reads no cut inside a pad, and it leaves the kit's extra rules out
-on a die of this size.
+The fourteenth pass's GDS breaks the kit's cut rules TV1.a, TV1.b and TV2.a all round the pad ring, and the
+recommended rule TM2.bR twice, at (1322.40, 353.78) and (1322.40, 2292.22), as the kit's decks show on a cut of it.
+That run is not one of this project's records, and the fourteenth pass's GDS is not in a build here; the causes
+below were found on the grid stage's GDS of the same flow. Sign-off passes the fourteenth pass: it reads no cut
+inside a pad, and it leaves the kit's extra rules out on a die of this size.
 
 - Cause of the cut faults: the pad links' second grid pass (``-existing``) takes the supply pins of the I/O cells
   and of the supply pads' bond pads as its own shapes. It put 272 via arrays over them, on a grid of their own.
